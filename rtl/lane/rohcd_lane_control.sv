@@ -100,13 +100,27 @@ module rohcd_lane_control #(
   // Reserve a rebuilt record and a feedback record for every header started
   assign feedback_release = finish && !feedback_produce;
 
+  // Return a credit in the cycle after its record is taken, so that the ready ports reach only flops
+  logic rebuilt_returned;
+  logic feedback_returned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuilt_returned <= 1'b0;
+      feedback_returned <= 1'b0;
+    end else begin
+      rebuilt_returned <= rebuilt_taken;
+      feedback_returned <= feedback_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rebuilt_count <= 3'd0;
       feedback_count <= 3'd0;
     end else begin
-      rebuilt_count <= rebuilt_count + 3'(commit) - 3'(rebuilt_taken);
-      feedback_count <= feedback_count + 3'(commit) - 3'(feedback_release) - 3'(feedback_taken);
+      rebuilt_count <= rebuilt_count + 3'(commit) - 3'(rebuilt_returned);
+      feedback_count <= feedback_count + 3'(commit) - 3'(feedback_release) - 3'(feedback_returned);
     end
   end
 

@@ -31,7 +31,6 @@ module rohcd_lane_input #(
   logic             accept;
   logic             in_valid;
   logic [WIDTH-1:0] in_word;
-  logic             in_clk;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_load;
@@ -45,14 +44,8 @@ module rohcd_lane_input #(
   // Capture a transfer at the pins
   assign accept = comp_valid && comp_ready;
 
-  rohcd_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(accept),
-    .test_enable(scan_en),
-    .gated_clk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // Load the pin register in every cycle, since a gate enabled by comp_valid would take the port's whole budget; in_valid marks the cycles that count
+  always_ff @(posedge clk) begin
     in_word <= {comp_first, comp_more, comp_len, comp_context, comp_packet_len, comp_crc_seed, comp_data};
   end
 

@@ -21,7 +21,6 @@ module rohcd_lane_queue #(
   logic [POINTER_WIDTH-1:0]    read_pointer;
   logic [POINTER_WIDTH:0]      count;
   logic                        output_free;
-  logic                        move;
   logic                        output_clk;
 
   // Store the records behind the port register; the credits of the pipeline keep room
@@ -46,7 +45,16 @@ module rohcd_lane_queue #(
   // Move the oldest record into the port register when it is free or being taken
   assign taken = out_valid && out_ready;
   assign output_free = !out_valid || out_ready;
-  assign move = count != '0 && output_free;
+
+  // Work out both next states from registers, so that out_ready only selects between them
+  logic [POINTER_WIDTH:0]   count_pushed;
+  logic [POINTER_WIDTH:0]   count_moved;
+  logic [POINTER_WIDTH-1:0] read_pointer_moved;
+
+  assign count_pushed = count + (POINTER_WIDTH + 1)'(push);
+  assign count_moved = count_pushed - (POINTER_WIDTH + 1)'(count != '0);
+  assign read_pointer_moved = (count == '0) ? read_pointer
+                            : (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,25 +66,32 @@ module rohcd_lane_queue #(
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (move) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(move);
       if (output_free) begin
+        read_pointer <= read_pointer_moved;
+        count <= count_moved;
         out_valid <= count != '0;
+      end else begin
+        count <= count_pushed;
       end
     end
   end
 
+  // Gate the port register on a waiting record only; out_ready selects its load in the data path
+  logic output_waiting;
+
+  assign output_waiting = count != '0;
+
   rohcd_clock_gate u_output_gate (
     .clk(clk),
-    .enable(move),
+    .enable(output_waiting),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    out_data <= entry[read_pointer];
+    if (output_free) begin
+      out_data <= entry[read_pointer];
+    end
   end
 
 endmodule
