@@ -17,6 +17,8 @@ all: top
 
 -include mk/model.mk
 include mk/ci.mk
+include mk/signoff.mk
+include mk/netlist.mk
 
 # RTL, packages first
 rtl_files = $(sort $(wildcard $(1:%=rtl/%/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1:%=rtl/%/*.sv))))
@@ -27,8 +29,8 @@ RTL_rohcd ?= $(call rtl_files,common top)
 SESSION := flow/open.tcl flow/kit.tcl
 level_inputs = flow/$(1).cfg.tcl flow/sdc/$(1)_func.sdc
 
-# Lane views for the top, from the placed lane until it is routed
-LANE_VIEW_STAGE ?= place
+# Lane views for the top, from the routed lane (cts or place to start the top early)
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS := $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_$(corner).lib)
 
 # Rewrite a key only when the content hash of its inputs changes, so that dates never start a stage

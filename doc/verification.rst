@@ -277,9 +277,21 @@ once on a bad input, and one that cannot run fails.
      - What it does
      - Runs in
    * - scan shift simulation
-     - shifts a pattern through every one of the 40 chains of the final
-       netlists and compares it at the outputs, and applies a capture pulse
-       that must load flops of both levels
+     - traces every chain of the final netlists against the flow's chain
+       report (order, length, clock and inversion), then shifts a random
+       pattern through all 8 lane chains, and through all 40 chains of the
+       block with the lane netlists linked in, and compares it at the
+       outputs (``make netlist-scan-lane``, ``make netlist-scan-top``).
+       Capture is not simulated, and both netlist simulations are two-state
+       Verilator runs with zero delay.
+     - ``make signoff``
+   * - memory BIST simulation
+     - starts BIST through the register ring on the final top netlist with
+       the four lane netlists and checks the pass bit of all 15 SRAMs
+       (``make netlist-bist-top``). ``make netlist-selftest`` shows both
+       simulations failing on netlist copies with swapped, tied or moved
+       chain flops and on SRAM models with a stuck read bit
+       (``+fakeram_256x64_stuck_bit=N`` and the like).
      - ``make signoff``
    * - four-state simulation
      - a short Icarus run of the block in four-state logic, in which no

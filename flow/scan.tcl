@@ -187,23 +187,41 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
-# Drive a scan output port from a chain's last net, in place of the RTL's tie cell
+# Remove the cells that drove a tied-off output, back through buffers to the tie cell, where nothing else reads them
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$driver eq "" || $readers > 0} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|TIE)} $master]} {
+      return
+    }
+    set input NULL
+    if {![string match TIE* $master]} {
+      set input [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Drive a scan output port from a chain's last net, in place of the RTL's tie-off
 proc drive_scan_output {chain net} {
   set output [$::block findBTerm scan_out\[$chain\]]
   set tied [$output getNet]
   $output disconnect
-  if {$tied ne "NULL"} {
-    foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set tie [$iterm getInst]
-        $iterm disconnect
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
-  }
+  remove_dead_driver $tied
   $output connect $net
 }
 

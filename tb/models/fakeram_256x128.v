@@ -16,11 +16,21 @@ module fakeram_256x128 (
   input ce_in;
 
   reg [127:0] mem [0:255];
+  reg [127:0] stuck_mask;
+  integer stuck_bit;
+
+  // Hold one read data bit at 1 when +fakeram_256x128_stuck_bit=N is given, to see BIST fail
+  initial begin
+    stuck_mask = {128{1'b0}};
+    if ($value$plusargs("fakeram_256x128_stuck_bit=%d", stuck_bit)) begin
+      stuck_mask[stuck_bit] = 1'b1;
+    end
+  end
 
   // Read the old word, then write the whole word
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | stuck_mask;
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

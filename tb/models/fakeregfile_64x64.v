@@ -22,6 +22,16 @@ module fakeregfile_64x64 (
   output reg [63:0] rdata_out;
 
   reg [63:0] mem [0:63];
+  reg [63:0] stuck_mask;
+  integer stuck_bit;
+
+  // Hold one read data bit at 1 when +fakeregfile_64x64_stuck_bit=N is given, to see BIST fail
+  initial begin
+    stuck_mask = {64{1'b0}};
+    if ($value$plusargs("fakeregfile_64x64_stuck_bit=%d", stuck_bit)) begin
+      stuck_mask[stuck_bit] = 1'b1;
+    end
+  end
 
   // Write the bits selected by the mask
   always @(posedge wclk) begin
@@ -33,7 +43,7 @@ module fakeregfile_64x64 (
   // Read registered; a read of the address being written returns the old word
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck_mask;
     end
   end
 
