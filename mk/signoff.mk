@@ -1,0 +1,26 @@
+# Sign-off of every level, rebuilt from the checkout
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-lane signoff-top signoff-scripts
+
+signoff: signoff-scripts
+	@echo "signoff: both levels run and every project script passed"
+
+# The lane first, under its default folder, where the top's run reads its report
+signoff-lane: lane-final lane-views
+	signoff run signoff/rohcd_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-lane top-final
+	signoff run signoff/rohcd.toml -j $(SIGNOFF_JOBS)
+
+# Targets that the command does not measure, on the layouts and netlists that it judged
+signoff-scripts: signoff-top
+	openroad -exit -no_init scripts/timing_flat.tcl
+	openroad -exit -no_init scripts/clock_flat.tcl
+	python3 scripts/slvt_share.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
+	python3 scripts/slvt_share.py rohcd $(BUILD)/rohcd/final.odb
+	python3 scripts/check_floorplan.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
+	python3 scripts/check_floorplan.py rohcd $(BUILD)/rohcd/final.odb
+	scripts/xcheck.sh
+	$(MAKE) netlist-sim
