@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 open_stage route
 
-# Fill the rows and connect the new cells to the rails
-filler_placement $fill_cells
+# Fill the last gaps, which no decap fits, and connect the new cells to the rails
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 

@@ -35,11 +35,19 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-# Open the database of an earlier stage with its timing views and the functional constraints
+# Read the functional constraints with the scan enable free, so that its tree is buffered and the shift paths
+# get hold repair; its setup is left to mode shift, where the clock is 10 ns
+proc read_flow_constraints {} {
+  read_sdc $::flow_dir/sdc/${::design}_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# Open the database of an earlier stage with its timing views and the flow's constraints
 proc open_stage {stage} {
   read_timing_views
   read_db $::build_dir/$stage.odb
-  read_sdc $::flow_dir/sdc/${::design}_func.sdc
+  read_flow_constraints
   set_wire_parasitics
 }
 

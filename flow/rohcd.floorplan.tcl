@@ -105,8 +105,8 @@ foreach name [concat $payload $tags] {
 
 # Put the clock and reset on the south edge at the vertical channel, where the trunk runs up to the centre
 set clock_x [expr {0.012 + round(($west_x + $lane_width + $clock_channel / 2 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0] -pin_size {0.024 0.4}
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0.2] -pin_size {0.024 0.4}
 
 # Bring ingress in on the west edge and send egress out on the east edge
 set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:[format %.3f $south_y]-[format %.3f [expr {$north_y + $lane_height}]]

@@ -55,8 +55,8 @@ set inner_east [expr {$east_x - $macro_halo}]
 
 # Put the clock and reset at the north-east corner, over the current SRAM, on M5 tracks
 set clock_x [expr {0.012 + round(($die_width - 3.0 - 0.012) / 0.048) * 0.048}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.4}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x - 0.96}] $die_height] -pin_size {0.024 0.4}
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x - 0.96}] [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
 
 # Bring the header in on the north edge between the SRAMs
 set header_pins [get_ports {comp_*}]

@@ -40,9 +40,15 @@ if {[file exists $build_dir/$stage.spef]} {
 } else {
   estimate_parasitics -placement
 }
+# Record the registers' mean clock arrival, the lane's own insertion that the top balances against
+set latency 0.0
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
+  set latency [mean_clock_arrival clk]
 }
+set arrival [open $build_dir/views/${design}_$view.arrival w]
+puts $arrival [format %.1f $latency]
+close $arrival
 
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/views/${design}_$view.lib
 puts "views: wrote ${design}_$view.lib from $stage"
