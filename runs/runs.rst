@@ -89,3 +89,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - not routed
      - not routed
      - 4,733 (top's own cells)
+   * - 08
+     - rohcd_lane
+     - 5515197
+     - clock tree
+     - -0.1
+     - -0.1
+     - +9.7
+     - not routed
+     - not routed
+     - 5,564
