@@ -13,11 +13,9 @@ specification.
 Outline and pins
 ================
 
-The outline is rectangular, 253.668 x 254.12 um in the first estimate, which
-is expected to widen to about 305 um once the lane outline is re-derived from
-its flop area. It is
-recomputed from the first synthesis and fixed at RTL freeze, and the LEF
-delivered with each release is the reference. The block routes signals on M1
+The outline is rectangular, 288.36 x 336.15 um as built from the first
+synthesis (the lanes are 102.168 x 129.6 um). It is fixed at RTL freeze, and
+the LEF delivered with each release is the reference. The block routes signals on M1
 to M7, and M8 and M9 carry only its power grid, so your routes must not cross
 the block on M1 to M9.
 
@@ -41,8 +39,8 @@ the block on M1 to M9.
      - ``scan_*``, ``clk``, ``rst_n``
      - test controller, clock tree, reset
 
-``clk`` and ``rst_n`` sit on the south edge at x = 115.8 um, below the block's
-clock trunk.
+``clk`` and ``rst_n`` sit on the south edge at x = 133.212 um and 134.172 um,
+below the block's clock trunk.
 
 Clocks
 ======

@@ -1133,16 +1133,21 @@ strip of the top, and the floorplan is built around that.
 Lane outline
 ------------
 
-The first estimate of the lane's standard-cell area is 24,000 cells at about
-0.09 um2, the average ASAP7 cell area, which is 2,160 um2. Partition
-utilization is the standard-cell area (scan flops, buffers and taps included,
-fill and decap left out) over the core area less the SRAMs. At 54% the lane
-needs 2,160 / 0.54 = 4,000 um2 outside its SRAMs, and 7,511 um2 of core with
-the SRAMs' 3,511 um2. The 84 um SRAMs set the height. Rounded to rows
-(0.27 um) and sites (0.054 um), the lane is 84.834 x 88.56 um (7,513 um2,
-aspect ratio 1.04), and its utilization is 2,160 / 4,002 = 54.0%. The lane's
-core is its whole outline. The outline is recomputed from the first synthesis
-and fixed at RTL freeze.
+Partition utilization is the standard-cell area (scan flops, buffers and taps
+included, fill and decap left out) over the core area less the SRAMs, measured
+after placement. The lane's height is set by its east SRAM column, the
+current SRAM (84 um) above the older SRAM (42 um), with a 1.08 um core margin
+on every side, which gives 129.6 um (480 rows). The width follows from the
+first synthesis, 4,353 um2 of cells (30,060 cells with ``NUM_DECODERS`` = 2).
+Scan flops, port buffers, repair and taps grew the cell area by 14.5% up to
+placement in run 04, so 4,984 um2 is expected there. At 54% that needs
+9,230 um2 outside the SRAMs, and with the SRAMs' 3,511 um2 a core of
+12,741 um2, 99.98 um wide over the core height of 127.44 um. Rounded to sites,
+the lane is 102.168 x 129.6 um (13,241 um2, aspect ratio 1.27), and placement
+measures 53.9% (run 08). The clock tree and hold repair add about 6 points
+after placement (60.0% after the tree in run 08). ``flow/rohcd_lane.floorplan.tcl``
+computes the width from the synthesized netlist in the same way, and the
+outline is fixed at RTL freeze.
 
 .. list-table:: Macros in the lane (lane coordinates, lower-left corner)
    :header-rows: 1
@@ -1154,25 +1159,21 @@ and fixed at RTL freeze.
      - Pins
    * - static word
      - MY
-     - (0.0, 2.28), at the west edge
+     - (1.08, 44.496), at the west edge
      - face east, into the lane
    * - current word
      - R0
-     - (68.114, 2.28), at the east edge
+     - (84.348, 44.496), at the east edge
      - face west, into the lane
    * - older word
      - R0
-     - (48.394, 44.28), north half, west of the current SRAM
+     - (84.348, 2.496), below the current SRAM
      - face west, into the lane
 
 The ASAP7 SRAMs have their signal pins on M4 along one edge and block M1 to M4
-only. The older SRAM covers the northern half of the current SRAM's pin edge,
-so a 3 um gap separates them, and the current SRAM's northern pins reach the
-cells through that gap on M5 and over the older SRAM on M6 (about 134 pins
-against more than 500 free M6 tracks over its 42 um). Each SRAM has a 2 um
-keep-out on its pin side and 1 um on its other sides that face cells, 576 um2
-in all. The cells then fill 2,160 / 3,425 = 63% of the area left to them,
-which is the real margin of the estimate. The pipeline flows from the header
+only. The older SRAM stands below the current SRAM at the east edge, so both
+pin edges face west over their whole length. The tapcell rows stop 2 um short
+of every SRAM side (the flow's macro halo). The pipeline flows from the header
 pins on the north edge to the rebuilt pins on the south edge.
 
 .. list-table:: Lane pins (unmirrored)
@@ -1201,12 +1202,14 @@ pins on the north edge to the rebuilt pins on the south edge.
 Block outline
 -------------
 
-The four lanes form a 2 x 2 array with a 12 um central channel between the
-rows and a 6 um vertical channel between the columns, 175.668 x 189.12 um.
-The 12 um limit on top channels applies to these gaps between partitions, not
-to the strips. The
-strips take the widths below, which gives a block of 253.668 x 254.12 um
-(aspect ratio 1.00, 64,462 um2).
+The four lanes form a 2 x 2 array with a central channel of about 12 um
+between the rows and a vertical channel of about 6 um between the columns,
+210.36 x 271.15 um with the 102.168 x 129.6 um lanes. The 12 um limit on top
+channels applies to these gaps between partitions, not to the strips. The
+strips take the widths below, which gives a block of 288.36 x 336.15 um
+(aspect ratio 1.17, 96,933 um2), rounded to sites and rows. The flow
+(``flow/rohcd.floorplan.tcl``) builds it from the lanes' abstract, so the
+block follows the lane outline.
 
 .. list-table::
    :header-rows: 1
@@ -1355,7 +1358,7 @@ block's centre.
      - M5 and M7
    * - south
      - ``scan_*`` (82), ``clk`` and ``rst_n`` at the vertical channel
-       (x = 115.8 um)
+       (x = 133.2 um)
      - M5 and M7
 
 Power grid
@@ -1668,13 +1671,13 @@ Size summary
      - 48,000
      - 2,160 um2
      - 3,511.2
-     - 84.834 x 88.56
+     - 102.168 x 129.6 (built from the first synthesis)
    * - ``rohcd`` own
      - 14,000
      - 28,000
      - 1,260 um2
      - 5,820.1
-     - 253.668 x 254.12
+     - 288.36 x 336.15 (built)
    * - whole block
      - 110,000
      -
