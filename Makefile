@@ -19,6 +19,7 @@ all: top
 include mk/ci.mk
 include mk/signoff.mk
 include mk/netlist.mk
+include mk/power.mk
 
 # RTL, packages first
 rtl_files = $(sort $(wildcard $(1:%=rtl/%/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1:%=rtl/%/*.sv))))

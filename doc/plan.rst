@@ -1365,8 +1365,10 @@ Power grid
 ==========
 
 VDD and VSS bumps alternate in both directions at a 50 um pitch over the whole
-block. The floorplan assumes bump centres at 27 + 50k um in x and y, 25 bumps
-over the block with VDD at the south-west one (13 VDD, 12 VSS). Each bump is
+block. The bumps are centred at 27 + 50k um in x and y, 42 bumps over the
+built 288.36 x 336.15 um block with VDD at the south-west one (21 VDD, 21 VSS),
+as ``scripts/bump_map.py`` writes them into ``signoff/rohcd_bumps.toml``
+(``doc/grid.rst`` gives the map). Each bump is
 given to ``signoff`` as the source points on the M9 straps of its net under
 its pad, which is about 16 um across, and no other source is given. M8 and M9
 carry power only.

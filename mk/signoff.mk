@@ -14,13 +14,27 @@ signoff-lane: lane-final lane-views
 signoff-top: signoff-lane top-final
 	signoff run signoff/rohcd.toml -j $(SIGNOFF_JOBS)
 
-# Targets that the command does not measure, on the layouts and netlists that it judged
+# Targets that the command does not measure, on the layouts and netlists that it judged. Each runs to its verdict,
+# and the target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS := check-timing-flat check-clock-flat check-slvt check-floorplan check-xcheck netlist-sim bumps-check ir-instances
+.PHONY: $(SIGNOFF_SCRIPTS)
+
 signoff-scripts: signoff-top
+	$(MAKE) -k $(SIGNOFF_SCRIPTS)
+
+check-timing-flat:
 	openroad -exit -no_init scripts/timing_flat.tcl
+
+check-clock-flat:
 	openroad -exit -no_init scripts/clock_flat.tcl
+
+check-slvt:
 	python3 scripts/slvt_share.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
 	python3 scripts/slvt_share.py rohcd $(BUILD)/rohcd/final.odb
+
+check-floorplan:
 	python3 scripts/check_floorplan.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
 	python3 scripts/check_floorplan.py rohcd $(BUILD)/rohcd/final.odb
+
+check-xcheck:
 	scripts/xcheck.sh
-	$(MAKE) netlist-sim
