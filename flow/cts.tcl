@@ -7,8 +7,9 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
-# Take the SRAMs and lanes off the tree while it is built, so that it balances the registers alone instead of
-# putting every macro on a tree of its own
+# Take the SRAMs and lanes off the tree while it is built. The tree builder would hang the SRAMs on its tree of clock
+# gates, whose balancing then delayed every register of the top by about 190 ps; the lanes' own trees follow their
+# clock pins and get a branch of their own below.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,8 +36,82 @@ if {[llength $blocks] && ![llength $block_clocks]} {
   error "no clock pin found on the blocks $blocks"
 }
 
-# Build the tree from the clock pin, and note its root buffer's input
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+# Drive every gated branch from a strong clock gate, since an ICGx1 took about 200 ps at SS into the wire to its
+# subtree, and the tree builder then delayed the free registers to match
+set clock_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $clock_gate_master
+  }
+}
+
+# Split each clock gate whose registers spread wider than 20 um into one gate for each stretch of 20 um, placed among
+# its registers, so that every gated subtree stays short and its gate's enable keeps most of the cycle
+set split_span 20.0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set parts [expr {int(ceil(max($span_x, $span_y) / $split_span))}]
+  if {$parts <= 1} {
+    continue
+  }
+  set sinks [lsort -real -index $axis $sinks]
+  set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set x_mean [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y_mean [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    if {$part == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$part"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_split$part"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+    }
+    $copy setLocation [expr {round($x_mean * $dbu)}] [expr {round($y_mean * $dbu)}]
+    $copy setPlacementStatus PLACED
+  }
+  puts [format "cts: %s split in %d for %d registers over %.0f um" [$gate getName] $parts [llength $sinks] [expr {max($span_x, $span_y)}]]
+}
+global_connect
+detailed_placement -max_displacement $legalize_displacement
+
+# Build the tree from the clock pin, and note its root buffer's input. The tree builder's own balancing of the gates
+# against the registers is left out (no_insertion_delay): it counted the split gates' subtrees as far longer than
+# they are and put 86 delay buffers ahead of the registers, so the step below balances the tree by measurement.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay
+repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -45,25 +120,6 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
 }
 
-# Find every net of a register tree, through its buffers
-proc tree_nets {root} {
-  set found {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -91,7 +147,7 @@ proc registers_below {net} {
         }
       } elseif {[string match ICG* $master]} {
         lappend gates [$iterm getInst]
-      } elseif {[$iterm isClocked]} {
+      } elseif {[$iterm isClocked] && ![[[$iterm getInst] getMaster] isBlock]} {
         lappend registers $iterm
       }
     }
@@ -106,8 +162,9 @@ proc mean_arrival {iterms} {
   return [expr {$sum / max(1, [llength $iterms])}]
 }
 
-# Delay every clock gate whose registers arrive more than 10 ps before the free registers, so that the gated
-# branches, which the tree builder balances coarsely, meet the rest of the tree
+# Balance the tree: each unit of registers that arrives more than 10 ps before the unit at the 90th percentile of the
+# first round is delayed by clock buffers ahead of its root, rounded down, since each buffer also loads the net above
+# it. The gated units sit a gate and a subtree below the free ones, so a lower target leaves half of them late.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 18.0
 proc delay_root {root_iterm name count} {
@@ -116,20 +173,132 @@ proc delay_root {root_iterm name count} {
       -buffer_name ${name}_$index -net_name ${name}_net_$index
   }
 }
-for {set round 0} {$round < 2} {incr round} {
-  lassign [registers_below [[$block findBTerm clk] getNet]] free_registers gates
-  set free_mean [mean_arrival $free_registers]
-  puts [format "cts: %d free registers at %.1f ps mean at ss, %d clock gates" [llength $free_registers] $free_mean [llength $gates]]
-  set delayed 0
-  foreach gate $gates {
-    set gate_registers [lindex [registers_below [[$gate findITerm GCLK] getNet]] 0]
-    set short [expr {$free_mean - [mean_arrival $gate_registers]}]
-    set count [expr {int(round($short / $clock_delay_step))}]
-    if {$short > 10.0 && $count > 0} {
-      puts [format "cts: %s, %d registers %.1f ps early, %d buffers" [$gate getName] [llength $gate_registers] $short $count]
-      delay_root [$gate findITerm CLK] gate_delay_${round}_[incr delayed] $count
+
+# Split the tree into units of balancing: each clock gate with its registers, and each highest branch below which
+# there are registers and no gate
+proc tree_units {net} {
+  set has_gate 0
+  set registers {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend children $iterm [tree_units $output]
+      }
+    } elseif {[string match ICG* $master]} {
+      set has_gate 1
+    } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
     }
   }
+  set branches {}
+  foreach {input child} $children {
+    lassign $child child_gate child_registers child_branches
+    if {$child_gate} {
+      set has_gate 1
+      lappend branches {*}$child_branches
+    } elseif {[llength $child_registers]} {
+      lappend branches [list $input $child_registers]
+    }
+    lappend registers {*}$child_registers
+  }
+  return [list $has_gate $registers $branches]
+}
+
+# Give the registers on a net above a clock gate a buffer of their own, so that they form a unit too
+proc gate_below {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [gate_below $output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set isolated 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set register_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } elseif {[$iterm isClocked] && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+      lappend register_pins [iterm_name $iterm]
+    }
+  }
+  if {[llength $register_pins] && [gate_below $net]} {
+    incr isolated
+    insert_buffer -load_pins [get_pins $register_pins] -buffer_cell $clock_delay_buffer \
+      -buffer_name register_branch_$isolated -net_name register_branch_net_$isolated
+  }
+}
+puts "cts: $isolated nets above clock gates had registers moved to a buffer of their own"
+global_connect
+detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
+
+for {set round 0} {$round < 3} {incr round} {
+  lassign [tree_units [[$block findBTerm clk] getNet]] has_gate free_registers branches
+  if {!$has_gate} {
+    set branches [list [list $register_root $free_registers]]
+  }
+  set units {}
+  foreach branch $branches {
+    lassign $branch root registers
+    lappend units $root [mean_arrival $registers] [llength $registers]
+  }
+  set gates [lindex [registers_below [[$block findBTerm clk] getNet]] 1]
+  foreach gate $gates {
+    set gate_registers [lindex [registers_below [[$gate findITerm GCLK] getNet]] 0]
+    if {[llength $gate_registers]} {
+      lappend units [$gate findITerm CLK] [mean_arrival $gate_registers] [llength $gate_registers]
+    }
+  }
+  set means [lsort -real [lmap {root mean size} $units {set mean}]]
+  if {$round == 0} {
+    set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+  }
+  puts [format "cts: %d units (%d gates), from %.1f to %.1f ps, target %.1f ps at ss" [expr {[llength $units] / 3}] \
+    [llength $gates] [lindex $means 0] [lindex $means end] $target]
+  set delayed 0
+  foreach {root mean size} $units {
+    set count [expr {int(($target - $mean) / $clock_delay_step)}]
+    if {$target - $mean > 10.0 && $count > 0} {
+      delay_root $root unit_delay_${round}_[incr delayed] $count
+    }
+  }
+  foreach {root mean size} $units {
+    if {$mean > $target + 25.0} {
+      puts [format "cts: %s, %d registers, %.1f ps late" [iterm_name $root] $size [expr {$mean - $target}]]
+    }
+  }
+  puts "cts: round $round, $delayed units delayed"
   if {!$delayed} {
     break
   }
@@ -138,89 +307,91 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
-# Give each SRAM clock pin a buffer of its own beside it, fed from the nearby tree net whose arrival brings the
-# pin closest to the free registers' mean late arrival at SS, so that its read and write paths see no skew of
-# the tree's levels. A buffer adds about 22 ps, and the branch to it about 0.25 ps a micron.
-set register_mean [mean_arrival [lindex [registers_below [[$block findBTerm clk] getNet]] 0]]
-puts [format "cts: free registers at %.1f ps late arrival at ss" $register_mean]
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set net_arrivals {}
-proc feeding_net {iterm root bias} {
-  upvar #0 net_arrivals net_arrivals
-  if {![dict exists $net_arrivals $root]} {
-    set arrivals {}
-    foreach net [tree_nets $root] {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend arrivals $net [arrival_at $load]
-          break
+# Feed each SRAM clock pin from a buffer of its own beside it, hung on the nearest net of the register tree that
+# arrives 40 to 150 ps before the registers' target, then delay it to the target with clock buffers
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
         }
       }
     }
-    dict set net_arrivals $root $arrivals
   }
+  return $found
+}
+set free_mean $target
+set sram_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set sram_pins {}
+foreach {iterm root} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best $root
-  set best_cost inf
-  set best_expected 0.0
-  foreach {net arrival} [dict get $net_arrivals $root] {
-    set distance inf
+  set best_distance inf
+  foreach net [tree_nets $root] {
+    set load ""
     foreach pin [$net getITerms] {
-      if {[$pin getInst] eq [$iterm getInst]} {
-        continue
+      if {[$pin isInputSignal]} {
+        set load $pin
+        break
       }
-      lassign [$pin getAvgXY] found pin_x pin_y
-      set distance [expr {min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / double($::dbu))}]
     }
-    set expected [expr {$arrival + 22.0 + 0.25 * $distance + $bias}]
-    set cost [expr {abs($expected - $::register_mean) + 0.1 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_expected $expected
+    if {$load eq ""} {
+      continue
+    }
+    set early [expr {$free_mean - [arrival_at $load]}]
+    if {$early < 40.0 || $early > 150.0} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
-  return [list $best $best_expected]
-}
-
-set sram_buffers {}
-foreach {iterm root} $sram_clocks {
-  lassign [feeding_net $iterm $root 0.0] net expected
-  lassign [$iterm getAvgXY] found x y
   set name [string map {. _ / _} [iterm_name $iterm]]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_buffer]
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  lappend sram_buffers $iterm $root $buffer $expected
-  puts [format "cts: %s fed from %s, expected at %.1f ps" [iterm_name $iterm] [$net getName] $expected]
+  lappend sram_pins $iterm
+  puts [format "cts: %s fed from %s, %.1f um away" [iterm_name $iterm] [$best getName] $best_distance]
 }
 global_connect
 detailed_placement -max_displacement $legalize_displacement
 
 # Estimate again after editing the nets, since the resizer stops on parasitics from before the edits (EST-0104)
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-
-# Correct each choice once by the error of the estimate, now that the buffers stand
-set net_arrivals {}
-foreach {iterm root buffer expected} $sram_buffers {
-  set arrival [arrival_at $iterm]
-  set input [$buffer findITerm A]
-  set old_net [$input getNet]
-  $input disconnect
-  lassign [feeding_net $iterm $root [expr {$arrival - $expected}]] net corrected
-  $input connect $net
-  puts [format "cts: %s at %.1f ps, fed again from %s, expected at %.1f ps" [iterm_name $iterm] $arrival [$net getName] $corrected]
-}
-estimate_parasitics -placement
-foreach {iterm root buffer expected} $sram_buffers {
-  puts [format "cts: %s at %.1f ps" [iterm_name $iterm] [arrival_at $iterm]]
+for {set round 0} {$round < 3} {incr round} {
+  set delayed 0
+  foreach iterm $sram_pins {
+    set arrival [arrival_at $iterm]
+    set short [expr {$free_mean - $arrival}]
+    set count [expr {int($short / $clock_delay_step)}]
+    puts [format "cts: %s at %.1f ps, registers at %.1f ps" [iterm_name $iterm] $arrival $free_mean]
+    if {$short > 10.0 && $count > 0} {
+      delay_root $iterm sram_delay_${round}_[incr delayed] $count
+    }
+  }
+  if {!$delayed} {
+    break
+  }
+  global_connect
+  detailed_placement -max_displacement $legalize_displacement
+  estimate_parasitics -placement
 }
 
 # Balance the lanes with the top's own registers. The lanes hang on a branch of their own from the clock pin,
@@ -262,8 +433,9 @@ if {[llength $block_clocks]} {
   repair_clock_nets
   estimate_parasitics -placement
 
-  # Delay each side until it reaches the target
+  # Delay each side until it reaches the target, or the lanes until they reach the top's registers where those are later
   set lane_root_input [$lane_root findITerm A]
+  set clock_target [expr {max($clock_target, [mean_clock_arrival clk ss])}]
   for {set round 0} {$round < 8} {incr round} {
     set register_mean [mean_clock_arrival clk ss]
     set lane_mean [expr {[arrival_at [lindex $block_clocks 0]] + $lane_latency}]
@@ -274,10 +446,10 @@ if {[llength $block_clocks]} {
       break
     }
     if {$register_short > 15.0} {
-      delay_root $register_root register_delay_$round [expr {max(1, int($register_short / $clock_delay_step))}]
+      delay_root $register_root register_delay_$round [expr {max(1, int(0.8 * $register_short / $clock_delay_step))}]
     }
     if {$lane_short > 15.0} {
-      delay_root $lane_root_input lane_delay_$round [expr {max(1, int($lane_short / $clock_delay_step))}]
+      delay_root $lane_root_input lane_delay_$round [expr {max(1, int(0.8 * $lane_short / $clock_delay_step))}]
     }
     global_connect
     detailed_placement -max_displacement $legalize_displacement

@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 open_stage route
 
-# Fill the last gaps, which no decap fits, and connect the new cells to the rails
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
+# Check the filled rows
 check_placement
 
 # Write the layout ahead of extraction, which drops the router's patches

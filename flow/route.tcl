@@ -12,19 +12,34 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
-global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement
 check_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 
-# Fill the gaps with decaps ahead of detailed routing, which then routes around their M1 shapes
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+# Route the repaired placement globally from scratch, since the incremental route stopped on congestion that a
+# full route of the same placement does not have (GRT-0116), and a full route takes seconds
+global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+# Report the congestion of each strip and channel between the lanes
+if {[llength $blocks]} {
+  source $flow_dir/../scripts/strip_congestion.tcl
+  report_strip_congestion $build_dir/reports/strip_congestion.txt
+}
+
+# Fill the rows with decaps ahead of detailed routing, which then routes around their M1 shapes, and fill the gaps
+# that no decap fits with filler cells, in each flavour so that every gap can match its neighbours' implant
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 write_stage route
