@@ -3,6 +3,29 @@
 # In a session: source this file after global_route, then call report_strip_congestion with a report file.
 # On its own: DB=route_global.odb REPORT=strip_congestion.txt openroad -exit -no_init scripts/strip_congestion.tcl
 
+# Pick the cut with the highest share of its tracks used, counting wires without tracks as the worst
+proc fullest_cut {tracks_name wires_name horizontal edge_x edge_y dbu} {
+  upvar $tracks_name tracks $wires_name wires
+  set fullest -1.0
+  set text "-"
+  foreach cut [array names tracks] {
+    if {$wires($cut) == 0} {
+      continue
+    }
+    set share [expr {$tracks($cut) > 0 ? double($wires($cut)) / $tracks($cut) : 1e9}]
+    if {$share > $fullest} {
+      set fullest $share
+      if {$horizontal} {
+        set where [format "x %.2f" [expr {[lindex $edge_x $cut] / double($dbu)}]]
+      } else {
+        set where [format "y %.2f" [expr {[lindex $edge_y $cut] / double($dbu)}]]
+      }
+      set text [format "%d/%d at %s" $wires($cut) $tracks($cut) $where]
+    }
+  }
+  return $text
+}
+
 proc report_strip_congestion {{report_file ""}} {
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
@@ -171,9 +194,9 @@ proc report_strip_congestion {{report_file ""}} {
   lappend lines ""
   lappend lines [format "Tracks and wires are counted in gcell edges, %.3f um of one track. Tracks are the capacity left" $tile]
   lappend lines "after blockages and the layer adjustment. The fullest cut is the line between two gcell columns"
-  lappend lines "(horizontal layers) or rows (vertical layers) that crosses the most overflow or else the highest"
-  lappend lines "share of its tracks, and the worst gcell is chosen in the same way. Overflow sums the wires beyond"
-  lappend lines "the tracks of each gcell. Rows H and V add up the horizontal and the vertical layers."
+  lappend lines "(horizontal layers) or rows (vertical layers) of the region with the highest share of its tracks"
+  lappend lines "used. The worst gcell has the most overflow, or else the highest share used. Overflow sums the"
+  lappend lines "wires beyond the tracks of each gcell. Rows H and V add up the horizontal and the vertical layers."
   set format "  %-6s %9s %9s %7s   %-28s %-30s %8s"
   set total_overflow 0
 
@@ -205,6 +228,8 @@ proc report_strip_congestion {{report_file ""}} {
       set direction_tracks 0.0
       set direction_wires 0
       set direction_overflow 0
+      array unset direction_cut_tracks
+      array unset direction_cut_wires
       foreach layer $layers {
         if {[$layer getDirection] ne $direction} {
           continue
@@ -217,7 +242,6 @@ proc report_strip_congestion {{report_file ""}} {
         set worst_text "-"
         array unset cut_tracks
         array unset cut_wires
-        array unset cut_overflow
 
         # Sum the gcells; the router has no edge beyond the last column or row
         foreach y $ys {
@@ -240,11 +264,9 @@ proc report_strip_congestion {{report_file ""}} {
             if {![info exists cut_tracks($cut)]} {
               set cut_tracks($cut) 0
               set cut_wires($cut) 0
-              set cut_overflow($cut) 0
             }
             incr cut_tracks($cut) $free
             incr cut_wires($cut) $wire
-            incr cut_overflow($cut) $excess
             if {$wire == 0} {
               continue
             }
@@ -256,24 +278,16 @@ proc report_strip_congestion {{report_file ""}} {
           }
         }
 
-        # Pick the fullest cut
-        set fullest {-1 -1.0}
-        set cut_text "-"
+        # Add the layer's cuts to those of its direction
         foreach cut [array names cut_tracks] {
-          if {$cut_wires($cut) == 0} {
-            continue
+          if {![info exists direction_cut_tracks($cut)]} {
+            set direction_cut_tracks($cut) 0
+            set direction_cut_wires($cut) 0
           }
-          set rank [list $cut_overflow($cut) [expr {$cut_tracks($cut) > 0 ? double($cut_wires($cut)) / $cut_tracks($cut) : $cut_wires($cut)}]]
-          if {[lindex $rank 0] > [lindex $fullest 0] || ([lindex $rank 0] == [lindex $fullest 0] && [lindex $rank 1] > [lindex $fullest 1])} {
-            set fullest $rank
-            if {$horizontal} {
-              set where [format "x %.2f" [expr {[lindex $edge_x $cut] / double($dbu)}]]
-            } else {
-              set where [format "y %.2f" [expr {[lindex $edge_y $cut] / double($dbu)}]]
-            }
-            set cut_text [format "%d/%d at %s" $cut_wires($cut) $cut_tracks($cut) $where]
-          }
+          incr direction_cut_tracks($cut) $cut_tracks($cut)
+          incr direction_cut_wires($cut) $cut_wires($cut)
         }
+        set cut_text [fullest_cut cut_tracks cut_wires $horizontal $edge_x $edge_y $dbu]
 
         set share [expr {$tracks > 0 ? [format "%.1f%%" [expr {100.0 * $used / $tracks}]] : "-"}]
         lappend lines [format $format $name [format %.0f $tracks] $used $share $cut_text $worst_text $overflow]
@@ -282,7 +296,8 @@ proc report_strip_congestion {{report_file ""}} {
         incr direction_overflow $overflow
       }
       set share [expr {$direction_tracks > 0 ? [format "%.1f%%" [expr {100.0 * $direction_wires / $direction_tracks}]] : "-"}]
-      lappend lines [format $format [expr {$horizontal ? "H" : "V"}] [format %.0f $direction_tracks] $direction_wires $share "" "" $direction_overflow]
+      set cut_text [fullest_cut direction_cut_tracks direction_cut_wires $horizontal $edge_x $edge_y $dbu]
+      lappend lines [format $format [expr {$horizontal ? "H" : "V"}] [format %.0f $direction_tracks] $direction_wires $share $cut_text "" $direction_overflow]
       if {$region eq "whole die"} {
         incr total_overflow $direction_overflow
       }
