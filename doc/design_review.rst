@@ -98,7 +98,8 @@ First review
      - high
      - Test ports are not registered. ``scan_en`` and ``scan_mode`` fan out
        through buffer trees timed in mode ``shift``.
-     - scan shift simulation with a capture pulse on the final netlists
+     - scan shift simulation on the final netlists (``make netlist-sim``);
+       it shifts only, and the lanes' capture behind the top is open
    * - DR10
      - The south strip carried about 894 wires on 957 usable tracks (93%),
        and the central channel's wires took 88% of M4 and M6.
@@ -106,7 +107,11 @@ First review
      - The payload goes east as 256-bit halves staged beside the SRAMs, and
        the channel holds no cells, so M2 is free there. The channel is then
        53% full. The row mux placement is revised in DR18.
-     - congestion run with the first placement, floorplan check
+     - global route of the top with ``scripts/strip_congestion.tcl``
+       (run 10): the south strip is at 62% of its fullest cut, but the
+       central channel reaches 97%, and the east region and the lanes
+       overflow because the payload mux and the egress join are placed far
+       from their paths; open
    * - DR11
      - Flops at up to 550 ps put the port registers 50 to 150 ps ahead of
        neighbours balanced to 600 ps. Budgets counted from the block's own

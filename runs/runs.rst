@@ -99,3 +99,33 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - not routed
      - not routed
      - 5,564
+   * - 09
+     - rohcd
+     - working tree after 5515197
+     - clock tree trials on copies of the placement
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - trials only
+   * - 10
+     - rohcd
+     - dc717d7
+     - clock tree; global route stopped in overflow iterations
+     - -264.4
+     - -1,888.6
+     - +8.9
+     - 59,062 (run-07 placement, 50 iterations)
+     - not routed
+     - 5,930 (top's own cells)
+   * - 11
+     - rohcd_lane
+     - dc717d7
+     - clock tree; detailed routing in progress
+     - -36.2
+     - -374.5
+     - +9.8
+     - 0 (global route)
+     - 2,465 in the third detailed-routing pass
+     - 5,598

@@ -4,5 +4,7 @@
 # with DB (the .odb), PNG (an absolute path) and WIDTH (pixels) in the environment.
 
 read_db $::env(DB)
-save_image -width $::env(WIDTH) $::env(PNG)
+
+# Hide the supply grid, which would cover the cells and signal wires
+save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
 puts "layout picture: wrote $::env(PNG)"

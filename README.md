@@ -9,38 +9,39 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd_lane after global and detailed placement (run 04)](runs/pictures/rohcd_lane_place.png)
+![rohcd after its clock tree, supply grid hidden (run 10)](runs/pictures/rohcd_cts.png)
 
-The lane after placement: the static-chain SRAM on the west edge, the current and older reference
-SRAMs on the east edge, header pins on the north edge, rebuilt, feedback, register and scan pins on
-the south edge.
+The block after its clock tree: the four lanes in a 2 x 2 array around the central and clock
+channels, the two payload SRAMs and the tag FIFO on the east side, ingress pins on the west edge and
+egress pins on the east edge.
 
 **Status: not signed off.** The RTL, the specification, both benches and the protocol models are in
-place, and both levels are placed at 800 MHz with ideal clocks: the lane meets setup at the slow corner
-by 0.2 ps and the top misses it by 12.6 ps. The lane has a first clock tree, no level is routed
-or has a GDS yet, and no full `signoff` run has been made. Every miss stands in
-`signoff/pending`.
+place. Both levels have a clock tree at 800 MHz built by `make`: the lane meets setup at the slow
+corner to -36.2 ps and the top to -264.4 ps, with hold met at the fast corner. The top's global route
+overflows, and no level has a routed database, a GDS or a full `signoff` run yet. Every miss stands
+in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; ec5de97 (`make ci` in a clean clone) |
-| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; ec5de97 (`make ci` in a clean clone) |
-| First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; ec5de97 (`make ci` in a clean clone) |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 29,016 synthesized with `NUM_DECODERS` = 2 (28,499 to 32,581 for 2 to 4) | runs 01, 02 |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized | runs 03, 05 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | after placement with ideal clocks, lane +0.2 ps and top -12.6 ps; lane after its clock tree -72.5 ps (TNS -347 ps), at clock-gate enables behind the ready ports | runs 04, 07, 06 |
-| Hold at FF | 8 ps uncertainty | lane +9.9 ps after its clock tree and 5,174 hold buffers; top -3.4 ps after placement | runs 06, 07 |
-| Partition utilization | 54% | 54.1% (signoff's utilisation_pct, which counts the SRAMs too, about 67%) | run 04 |
-| Aspect ratio | block at most 1.3, partition at most 2 | block 1.18 (285.8 x 336.2 um), lane 1.28 (100.9 x 129.6 um) | runs 04, 05 |
-| Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 05 |
-| SLVT share | at most 35% | lane 0.3%, top 0.2% after placement | runs 04, 05 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: flops at 368 ps at SS against the plan's 300 ps; not measured flat, no top tree | run 06 |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | not measured | |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation (top bench `bist`); final netlists not built | 86d7f56 |
-| Scan shift through every chain | passes | lane: 8 chains of 749 to 755 flops stitched; shift simulation not run | run 04 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` in a clean clone; ec5de97 |
+| Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
+| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
+| First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,059 after the clock tree and repair | runs 02, 08, 11 |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 46,397 after the clock tree, 5,597 of them hold buffers | runs 05, 10 |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | after the clock tree: lane -36.2 ps (TNS -374 ps), top -264.4 ps (TNS -1,889 ps) | runs 11, 10 |
+| Hold at FF | 8 ps uncertainty | after the clock tree: lane +9.8 ps, top +8.9 ps | runs 11, 10 |
+| Partition utilization | 54% | 53.9% after placement, 60.6% after the clock tree and hold repair | runs 08, 11 |
+| Aspect ratio | block at most 1.3, partition at most 2 | block 1.17 (288.36 x 336.15 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 10 |
+| Top channels | at most 12 um | central 11.95 um, clock channel 6.0 um | run 10 |
+| SLVT share | at most 35% | lane 1.4%, top 1.1% after the clock tree | runs 11, 10 |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS); top's registers at 665 to 800 ps; not measured flat | runs 11, 10 |
+| Global-route congestion (review DR10) | every strip and channel routable | south strip 62%, central channel 97% of its fullest cut; the east region and the lanes overflow | run 10 |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | not measured on a routed level; a trial on the placed top read 1.85% at 0.1 activity (estimate) | `doc/grid.rst` |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; final netlists not built | `make netlist-bist-top` on placed netlists |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; final netlists not built | `make netlist-scan-lane`, `netlist-scan-top` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
 
@@ -66,7 +67,16 @@ self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
 `-route`, `-final` for either level), `make lane-views`, `make model`. A stage runs again only when the
-content of its inputs changes. Build results go to `build/`.
+content of its inputs changes. Build results go to `build/`. The top is built on the routed lane's
+views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff` on the lane and then on the top, and then
+the project's own checks of what `signoff` does not measure: flat timing and flat clock insertion
+across the hierarchy, the SLVT share, the floorplan and scan targets, the four-state run, the scan
+shift and memory BIST simulations of the final netlists (`make netlist-sim`), the bump map against the
+drawn grid (`make bumps-check`) and the IR drop of each lane instance per rail (`make ir-instances`).
+Every check runs to its verdict, and the target fails if any failed. It takes hours and runs outside
+CI.
 
 ## Repository
 
