@@ -26,12 +26,17 @@ for path in gds.split(","):
         merged.add(cell.name)
     print(f"gds: merged {path}")
 
-# Fail on any placed cell that still has no layout, except the SRAMs, which ship without one
+# Fail on any placed cell that still has no layout, except the SRAMs, which ship without one. The vias that the
+# DEF reader builds (VIA_*) carry their own shapes and must not be empty.
 missing = []
 allowed = allow_empty.split(",")
 for index in top.each_child_cell():
-    name = layout.cell(index).name
-    if name not in merged and not any(name.startswith(prefix) for prefix in allowed):
+    cell = layout.cell(index)
+    name = cell.name
+    if name.startswith("VIA_"):
+        if cell.bbox().empty():
+            missing.append(name)
+    elif name not in merged and not any(name.startswith(prefix) for prefix in allowed):
         missing.append(name)
 if missing:
     raise RuntimeError("cells without layout: " + " ".join(sorted(missing)))

@@ -51,5 +51,27 @@ paths end at the rebuilt queue's count and read pointer behind
 ``rebuilt_ready`` (-36 ps), registers of the same kind that sit early in
 their unit, and at the input pin register (-15 ps).
 
-Routing was still in detailed routing when this record was written
-(2,465 violations in its third pass); its result follows below once known.
+Routing. The global route had no overflow before or after repair. Detailed
+routing took 1 h 47 min on 8 threads and ended with one violation, an M4
+spacing marker at the corner where the current SRAM's pin net
+``sram_current[0]`` passes the older SRAM (84.348, 44.496 um). The first
+finishing run stopped because the GDS check took the DEF reader's via cells
+for cells without layout; ``flow/gds.py`` now requires only that they are
+not empty.
+
+Lines from the tool reports::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    final: worst setup slack 10.3 ps, setup TNS 0.0 ps (ss), worst hold slack -28.6 ps (ff)
+    final: 39189 cells, cell area 5610 um2, utilization 60.8% of the core less macros, SLVT 2.1% of cells
+    gds: wrote build/rohcd_lane/final.gds
+
+.. image:: pictures/rohcd_lane_final.png
+   :width: 360
+
+With extracted parasitics the lane meets setup at SS by 10.3 ps and misses
+hold at FF by 28.6 ps. The worst hold paths end at the static SRAM's data
+inputs (from ``buffer_static``), whose clock pin arrives 23 ps after the
+target, and at the register node. They are the work of a hold ECO on the
+routed database, not yet written. ``signoff`` on the routed lane was started
+after this record.

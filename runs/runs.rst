@@ -122,10 +122,20 @@ uncertainties, before any clock tree unless the stage says otherwise.
    * - 11
      - rohcd_lane
      - dc717d7
-     - clock tree; detailed routing in progress
-     - -36.2
-     - -374.5
-     - +9.8
+     - routed, GDS (finish stage, extracted)
+     - +10.3
+     - 0
+     - -28.6
      - 0 (global route)
-     - 2,465 in the third detailed-routing pass
-     - 5,598
+     - 1 (router)
+     - 5,610
+   * - 12
+     - rohcd
+     - 2b346ce
+     - placement, from a clean checkout
+     - +0.1
+     - 0
+     - -3.5
+     - not routed
+     - not routed
+     - 4,699 (top's own cells)
