@@ -16,10 +16,10 @@ channels, the two payload SRAMs and the tag FIFO on the east side, ingress pins 
 egress pins on the east edge.
 
 **Status: not signed off.** The RTL, the specification, both benches and the protocol models are in
-place. Both levels have a clock tree at 800 MHz built by `make`: the lane meets setup at the slow
-corner to -36.2 ps and the top to -264.4 ps, with hold met at the fast corner. The top's global route
-overflows, and no level has a routed database, a GDS or a full `signoff` run yet. Every miss stands
-in `signoff/pending`.
+place. The lane is routed to GDS by `make` and meets setup at the slow corner after extraction (+10.3
+ps), but misses hold at the fast corner by 28.6 ps, so it needs a hold ECO. The top has its clock tree
+(-264.4 ps at SS), and its global route overflows around the payload and egress paths. No full
+`signoff` run has been recorded yet. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,14 +28,14 @@ in `signoff/pending`.
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,059 after the clock tree and repair | runs 02, 08, 11 |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,189 routed | runs 02, 08, 11 |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 46,397 after the clock tree, 5,597 of them hold buffers | runs 05, 10 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | after the clock tree: lane -36.2 ps (TNS -374 ps), top -264.4 ps (TNS -1,889 ps) | runs 11, 10 |
-| Hold at FF | 8 ps uncertainty | after the clock tree: lane +9.8 ps, top +8.9 ps | runs 11, 10 |
-| Partition utilization | 54% | 53.9% after placement, 60.6% after the clock tree and hold repair | runs 08, 11 |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed and extracted +10.3 ps (flow's report); top after its clock tree -264.4 ps (TNS -1,889 ps) | runs 11, 10 |
+| Hold at FF | 8 ps uncertainty | lane routed and extracted -28.6 ps (at the static SRAM's inputs); top +8.9 ps after its clock tree | runs 11, 10 |
+| Partition utilization | 54% | 53.9% after placement, 60.8% routed | runs 08, 11 |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.17 (288.36 x 336.15 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 10 |
 | Top channels | at most 12 um | central 11.95 um, clock channel 6.0 um | run 10 |
-| SLVT share | at most 35% | lane 1.4%, top 1.1% after the clock tree | runs 11, 10 |
+| SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 11, 10 |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS); top's registers at 665 to 800 ps; not measured flat | runs 11, 10 |
 | Global-route congestion (review DR10) | every strip and channel routable | south strip 62%, central channel 97% of its fullest cut; the east region and the lanes overflow | run 10 |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | not measured on a routed level; a trial on the placed top read 1.85% at 0.1 activity (estimate) | `doc/grid.rst` |
