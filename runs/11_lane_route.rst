@@ -73,5 +73,24 @@ With extracted parasitics the lane meets setup at SS by 10.3 ps and misses
 hold at FF by 28.6 ps. The worst hold paths end at the static SRAM's data
 inputs (from ``buffer_static``), whose clock pin arrives 23 ps after the
 target, and at the register node. They are the work of a hold ECO on the
-routed database, not yet written. ``signoff`` on the routed lane was started
-after this record.
+routed database, not yet written.
+
+First full ``signoff`` run on the routed lane (commit 08e12a9, without
+``--record``). Equivalence, crossings, LVS, DRC (36 of 143 windows), gate-level
+simulation, bench, coverage, mutants, parasitics, corners, power
+(17.6 mW) and IR (0.11% VDD, 0.10% VSS against the 0.5% share, an estimate on
+the SRAMs' stated power) pass. Its verdict was FAIL only for pending rows
+under which nothing failed any more, which are now removed. Open::
+
+    OPEN  slack      setup/func/SS: -0.032921 ns, u_input.next_select[3]_reg/QN to u_context.u_older.u_macro/wd_in[40]; 119 of 12487 endpoints miss
+                     hold/shift/SS: -0.028794 ns, scan_en to u_context.state[49]_reg/SE; 20 of 18594 endpoints miss
+    OPEN  electrical slew/func/SS: 32 pins over; worst place5013/A 0.3475 ns (at most 0.32)
+    OPEN  clocks     port_skew/func/SS/clk: 0.10071 ns (at most 0.0625); 20 of 668 port registers over
+    OPEN  routing    rules/Metal_Spacing/M4: 1, u_context.u_older.u_macro and sram_current[0] at 84.360 44.520 um
+    OPEN  rtl        registers: 157 of 6407 registers' next states differ from the RTL
+    OPEN  structure  40 constant outputs and 1 unread input not listed under [[allow]]
+
+The flow's own report (+10.3 ps setup) and ``signoff`` (-32.9 ps) disagree
+by 43 ps at SS. The cause is not yet found. The flow's report reads the flow's
+own constraints (``scan_en`` free) and its own extraction, and ``signoff``'s
+figure is the one that counts.

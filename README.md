@@ -16,10 +16,13 @@ channels, the two payload SRAMs and the tag FIFO on the east side, ingress pins 
 egress pins on the east edge.
 
 **Status: not signed off.** The RTL, the specification, both benches and the protocol models are in
-place. The lane is routed to GDS by `make` and meets setup at the slow corner after extraction (+10.3
-ps), but misses hold at the fast corner by 28.6 ps, so it needs a hold ECO. The top has its clock tree
-(-264.4 ps at SS), and its global route overflows around the payload and egress paths. No full
-`signoff` run has been recorded yet. Every miss stands in `signoff/pending`.
+place. The lane is routed to GDS by `make`, and its first full `signoff` run (run 11) passes the
+bench, coverage, mutants, equivalence, crossings, LVS, DRC, gate-level simulation, power and IR
+checks. Still open there: setup (-32.9 ps at SS), hold in shift mode (-28.8 ps), slew on 32 pins, port
+register skew, one router marker, 157 registers whose next state differs from the RTL in gate-level
+simulation, and constant outputs without a written reason. The top has its clock tree (-264.4 ps at
+SS), but its global route overflows around the payload and egress paths, so it has no route, no GDS
+and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -30,17 +33,17 @@ ps), but misses hold at the fast corner by 28.6 ps, so it needs a hold ECO. The 
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,189 routed | runs 02, 08, 11 |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 46,397 after the clock tree, 5,597 of them hold buffers | runs 05, 10 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed and extracted +10.3 ps (flow's report); top after its clock tree -264.4 ps (TNS -1,889 ps) | runs 11, 10 |
-| Hold at FF | 8 ps uncertainty | lane routed and extracted -28.6 ps (at the static SRAM's inputs); top +8.9 ps after its clock tree | runs 11, 10 |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.9 ps in `signoff` (119 endpoints), +10.3 ps in the flow's own report; top after its clock tree -264.4 ps (TNS -1,889 ps) | run 11 (signoff on 08e12a9), run 10 (dc717d7) |
+| Hold at FF | 8 ps uncertainty | lane routed: func met in `signoff`, shift -28.8 ps from `scan_en`; -28.6 ps at the static SRAM in the flow's own report; top +8.9 ps after its clock tree | run 11 (08e12a9), run 10 (dc717d7) |
 | Partition utilization | 54% | 53.9% after placement, 60.8% routed | runs 08, 11 |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.17 (288.36 x 336.15 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 10 |
 | Top channels | at most 12 um | central 11.95 um, clock channel 6.0 um | run 10 |
 | SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 11, 10 |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS); top's registers at 665 to 800 ps; not measured flat | runs 11, 10 |
 | Global-route congestion (review DR10) | every strip and channel routable | south strip 62%, central channel 97% of its fullest cut; the east region and the lanes overflow | run 10 |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | not measured on a routed level; a trial on the placed top read 1.85% at 0.1 activity (estimate) | `doc/grid.rst` |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; final netlists not built | `make netlist-bist-top` on placed netlists |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; final netlists not built | `make netlist-scan-lane`, `netlist-scan-top` |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane 0.11% VDD, 0.10% VSS at 17.6 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the placed top read 1.85% at 0.1 activity (estimate) | run 11 (08e12a9); `doc/grid.rst` |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; not yet run on the lane's final netlist | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
