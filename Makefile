@@ -70,13 +70,13 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	$$(call run_openroad,$(1),$(2))
 endef
 
-# The last stage writes the GDS beside its database
+# The last stage writes the GDS beside its database, from the routed database or from its ECO
 define final_rules
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/route.odb flow/finish.tcl flow/gds.py $(2) $(SESSION) $$(call level_inputs,$(1)) FORCE
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(3).odb flow/finish.tcl flow/gds.py $(2) $(SESSION) $$(call level_inputs,$(1)) FORCE
 	$$(write_key)
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key
-	$$(call run_openroad,$(1),finish)
+	$$(call run_openroad,$(1),finish,FINISH_FROM=$(3))
 endef
 
 define level_rules
@@ -87,11 +87,13 @@ $(call stage_rules,$(1),scan,$(BUILD)/$(1)/pdn.odb,)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/scan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,)
 $(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,)
-$(call final_rules,$(1),$(3))
+$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
+$(call final_rules,$(1),$(3),$(5))
 endef
 
-$(eval $(call level_rules,$(LANE_LEVEL),,,))
-$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v))
+# The lane is finished from its timing ECO, the top from its routed database
+$(eval $(call level_rules,$(LANE_LEVEL),,,,eco))
+$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,route))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own
 $(BUILD)/$(LANE_LEVEL)/views.key: $(BUILD)/$(LANE_LEVEL)/$(LANE_VIEW_STAGE).odb flow/views.tcl $(SESSION) $(call level_inputs,$(LANE_LEVEL)) FORCE
@@ -104,7 +106,7 @@ $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_%.lib: $(BUILD)/$(LANE_LEVEL)/views.k
 	$(call run_openroad,$(LANE_LEVEL),views,VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE),views_$*)
 
 # Stage targets, for example make lane-place or make top-floorplan
-STAGES := synth floorplan pdn scan place cts route final
+STAGES := synth floorplan pdn scan place cts route eco final
 stage_file = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
 $(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(call stage_file,$(LANE_LEVEL),$(stage))))

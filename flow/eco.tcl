@@ -2,69 +2,129 @@
 
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
-open_stage final
+open_stage route
 set block [ord::get_db_block]
 
 set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
-# Time against the extracted parasitics of the final layout
-read_spef $build_dir/final.spef
-report_stage eco_before
+# Extract the routed layout and time it from the written SPEF, since the annotation that extraction leaves in
+# the session read 43 ps of setup better than the same SPEF read back
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/eco_start.spef
+read_spef $build_dir/eco_start.spef
 
-# Record every net's pins, so that the nets the repair touches can be found afterwards
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
+# Time the scan enable's hold as mode shift does, so that its tree to the SE pins gets hold repair here
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+report_stage eco_start
+
+# Record each cell's master, place and status, to find the cells that the repair adds, resizes or moves
+proc cell_signatures {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]"
+  }
+  return $cells
+}
+
+# Take out the fill, so that new and resized cells find room
+remove_fillers
+set cells_before [cell_signatures]
+
+# Collect the port registers: those that a functional input reaches and those that drive a functional output
+set functional_in [get_ports {comp_* rebuilt_ready feedback_ready reg_in_*}]
+set functional_out [get_ports {comp_ready rebuilt_valid rebuilt_data* rebuilt_len* rebuilt_strip* rebuilt_status* feedback_valid feedback_data* reg_out_*}]
+proc owner {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+set port_cells {}
+foreach path [find_timing_paths -from $functional_in -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_cells [owner [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to $functional_out -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_cells [owner [get_property $path startpoint]]
+}
+set port_clocks {}
+foreach cell [lsort -unique $port_cells] {
+  set pin [get_pins -quiet $cell/CLK]
+  if {[llength $pin]} {
+    lappend port_clocks $pin
+  }
+}
+
+# Delay the clock of each port register that arrives more than 40 ps before their mean, by clock buffers ahead of
+# its own pin, since the top budgets the ports against that mean and allows 62.5 ps either side
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 24.0
+set delayed 0
+for {set round 0} {$round < 2} {incr round} {
+  set sum 0.0
+  foreach pin $port_clocks {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$sum / [llength $port_clocks]}]
+  set late 0
+  foreach pin $port_clocks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $mean + 40.0} {
+      incr late
+    }
+    set count [expr {int(($mean - $arrival - 10.0) / $clock_delay_step)}]
+    if {$mean - $arrival <= 40.0 || $count < 1} {
       continue
     }
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    set name port_delay_[incr delayed]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $pin -buffer_cell $clock_delay_buffer -buffer_name ${name}_$index -net_name ${name}_net_$index
+    }
   }
-  return $pins
-}
-set pins_before [net_pins]
-
-# Hold the placed cells where they are, so that only new and resized cells move
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  puts "eco: round $round, [llength $port_clocks] port registers at [format %.1f $mean] ps mean (ss), $delayed delayed so far, $late more than 40 ps late"
 }
 
-# Repair setup, then hold
-global_route -start_incremental
+# Repair slew and load, then setup, then hold
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+report_stage eco_repaired
+
+# Legalize only the new and resized cells: hold every unchanged placed cell where it is meanwhile
+set unchanged {}
+dict for {name signature} [cell_signatures] {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $signature && [lindex $signature end] eq "PLACED"} {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
 detailed_placement -max_displacement $legalize_displacement
-foreach inst $locked {
+foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
-# Reroute only the nets whose pins changed
-set pins_after [net_pins]
+# Fill the rows again, as the route stage does
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix ECO_FILL_ $fill_masters
+global_connect
+
+# Route every signal net again from a fresh global route. The detailed router kept the old wires of the nets
+# that the ECO did not touch and routed them a second time beside them (498,000 violations at 30% of its
+# first pass), so no wire is kept.
 set rerouted 0
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -verbose 1
-
-# Fill again and write
-filler_placement $fill_cells
-global_connect
-check_placement
+global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 write_stage eco
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-report_stage eco

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
-open_stage route
+open_stage $::env(FINISH_FROM)
 
 # Check the filled rows
 check_placement
@@ -13,8 +13,11 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Extract and report the routed timing
+# Report from the written SPEF read back, since the annotation that extraction leaves in the session read 43 ps of
+# setup better than that SPEF on the lane (run 11)
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_clock_skew
 report_stage final
 

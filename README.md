@@ -36,7 +36,7 @@ and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
 | Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.9 ps in `signoff` (119 endpoints), +10.3 ps in the flow's own report; top after its clock tree -264.4 ps (TNS -1,889 ps) | run 11 (signoff on 08e12a9), run 10 (dc717d7) |
 | Hold at FF | 8 ps uncertainty | lane routed: func met in `signoff`, shift -28.8 ps from `scan_en`; -28.6 ps at the static SRAM in the flow's own report; top +8.9 ps after its clock tree | run 11 (08e12a9), run 10 (dc717d7) |
 | Partition utilization | 54% | 53.9% after placement, 60.8% routed | runs 08, 11 |
-| Aspect ratio | block at most 1.3, partition at most 2 | block 1.17 (288.36 x 336.15 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 10 |
+| Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 |
 | Top channels | at most 12 um | central 11.95 um, clock channel 6.0 um | run 10 |
 | SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 11, 10 |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS); top's registers at 665 to 800 ps; not measured flat | runs 11, 10 |
@@ -69,8 +69,10 @@ the placed lane and the synthesized top, and runs the four-state and SLVT script
 self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
-`-route`, `-final` for either level), `make lane-views`, `make model`. A stage runs again only when the
-content of its inputs changes. Build results go to `build/`. The top is built on the routed lane's
+`-route`, `-eco`, `-final` for either level), `make lane-views`, `make model`. A stage runs again only
+when the content of its inputs changes. The lane is finished from its timing ECO (`flow/eco.tcl`: port
+register clock skew, slew, setup and hold on the extracted layout, then a full detailed route), and the top
+from its routed database. Build results go to `build/`. The top is built on the routed lane's
 views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on the lane and then on the top, and then
