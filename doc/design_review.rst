@@ -333,6 +333,65 @@ order of its findings.
        of 24 is stated with that derivation.
      - every top run, whose ring monitor checks the bound and the spacing
 
+Review of the changed top floorplan
+===================================
+
+The top's east region grew from 50 to 80 um and its north strip from 25 to
+32 um (318.33 x 343.17 um), the ``in_*`` pins moved below 100 um on the west
+edge, and a placement region holds the payload mux in the south-west corner.
+That change was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR32
+     - The south strip's 65% is a count of wires. The same count gave the
+       north strip 67% at 25 um where run 10 measured 88%. Scaled alike, the
+       south strip with the payload halves is about 86%, over the 75% that a
+       strip may use.
+     - medium
+     - None yet. The strip is measured after each global route.
+     - open, ``scripts/strip_congestion.tcl`` in the route stage of the top
+   * - DR33
+     - Lanes 2 and 3 are mirrored, so bit 0 of the shared header bus ends
+       at x = 208.8 um, about 181 um from the west strip, which the plan's
+       RC estimate puts at 306 ps, near the 320 ps slew limit. Header
+       registers placed near the mux in the corner would make the bus about
+       290 um long.
+     - medium
+     - None yet. The channel holds no cells, so its repeaters stand in the
+       clock channel.
+     - open, the electrical check of ``signoff`` on the routed top
+   * - DR34
+     - The lane's width follows its synthesized area, so 1.5% more lane
+       cells would bring lanes 2 and 3 onto the payload SRAMs if these
+       stood at fixed coordinates.
+     - low
+     - The SRAMs are placed from the lanes' east edge plus the halo, so
+       they move with the lanes. The outline is fixed at RTL freeze.
+     - the floorplan check in CI (``scripts/check_floorplan.py``)
+   * - DR35
+     - The requirement limits top channels to 12 um, and the strips (32 and
+       40 um) and the east region (80 um) are wider. The plan reads the
+       limit as one on the gaps between partitions.
+     - low
+     - The reading is stated in the plan. The gaps are 11.88 and 6.02 um.
+     - the floorplan check in CI
+   * - DR36
+     - Several figures disagree with the coordinates (a central channel of
+       11.88 um, a 1.962 um gap to the SRAMs, the tag FIFO below SRAM 0 in
+       the east region, 120% for a north strip of 25 um).
+     - low
+     - The built coordinates are given in the plan's tables.
+     - the floorplan check in CI
+
+
 Protocol models
 ===============
 

@@ -13,7 +13,7 @@ specification.
 Outline and pins
 ================
 
-The outline is rectangular, 288.36 x 336.15 um as built from the first
+The outline is rectangular, 318.33 x 343.17 um as built in run 13 from the first
 synthesis (the lanes are 102.168 x 129.6 um). It is fixed at RTL freeze, and
 the LEF delivered with each release is the reference. The block routes signals on M1
 to M7, and M8 and M9 carry only its power grid, so your routes must not cross
@@ -26,7 +26,7 @@ the block on M1 to M9.
    * - Edge
      - Ports
      - Connects to
-   * - west
+   * - west, from 1.08 to 100 um
      - ``in_*``
      - deciphering block
    * - east

@@ -1116,14 +1116,15 @@ strip of the top, and the floorplan is built around that.
 
 ::
 
-                       north strip (25 um): feedback builder, ring shell,
+                       north strip (32 um): feedback builder, ring shell,
                        north row mux and bus
       +---------+----------------+--+----------------+-------------------+
       |         | u_lane1 (MX)   |  | u_lane3 (R180) | payload SRAM 1    |
-      | ingress |                |v |                |   (MY)            |
-      | (west,  |== central channel (12 um): shared header bus ==        |
-      |  28 um) |                |c |                | payload SRAM 0    |
-      |         | u_lane0 (R0)   |  | u_lane2 (MY)   |   (MY)  egress    |
+      | ingress |                |v |                |   (MY)    egress  |
+      | (west,  |== central channel (12 um): shared header bus ==  join    |
+      |  28 um) |                |c |                | payload     (east,|
+      | payload | u_lane0 (R0)   |  | u_lane2 (MY)   | SRAM 0 (MY)  80 um)|
+      | mux     |                |  |                |                   |
       +---------+----------------+--+----------------+-------------------+
                        south strip (40 um): payload halves, tag bus,
                        south row mux and bus, tag FIFO at the east end,
@@ -1206,8 +1207,8 @@ The four lanes form a 2 x 2 array with a central channel of about 12 um
 between the rows and a vertical channel of about 6 um between the columns,
 210.36 x 271.15 um with the 102.168 x 129.6 um lanes. The 12 um limit on top
 channels applies to these gaps between partitions, not to the strips. The
-strips take the widths below, which gives a block of 288.36 x 336.15 um
-(aspect ratio 1.17, 96,933 um2), rounded to sites and rows. The flow
+strips take the widths below, which gives a block of 318.33 x 343.17 um
+(aspect ratio 1.08, 109,241 um2), rounded to sites and rows. The flow
 (``flow/rohcd.floorplan.tcl``) builds it from the lanes' abstract, so the
 block follows the lane outline.
 
@@ -1224,15 +1225,21 @@ block follows the lane outline.
        the central channel and the south strip (about 570 wires on M3, M5 and
        M7, 42% of their tracks after the router's adjustment)
    * - east region
-     - 50
+     - 80
      - a 2 um gap to the lanes, a 33.25 um payload SRAM, its 2 um pin
-       keep-out, and 12.75 um for the egress logic and output registers
+       keep-out, and a 42.75 um column for the egress join, the payload
+       staging registers and the output registers. The join alone holds
+       2,664 registers with their shifters. With a 12.75 um column (run 10)
+       it spilled into the south-east corner, and its nets to the ``out_*``
+       pins overflowed the east region by 11,637 wires. In the 42.75 um
+       column it is placed beside the SRAMs' pin edges (run 13).
    * - south strip
      - 40
      - horizontal tracks (below)
    * - north strip
-     - 25
-     - horizontal tracks (below)
+     - 32
+     - horizontal tracks (below). At 25 um the fullest cut was 88% full in
+       run 10, over the 75% that a strip may use
 
 The top's 14,000 cells at 0.09 um2 take 1,260 um2. The strips are sized by
 their wires, not by their cells.
@@ -1271,8 +1278,8 @@ the north strip's.
    * - north strip
      - north row bus (336), feedback and register chain (about 84)
      - 420
-     - 630
-     - 67%
+     - 806
+     - 52%
    * - central channel
      - shared header bus (296), comp_valid and comp_ready (8)
      - 304
@@ -1284,8 +1291,17 @@ cells. The header bus runs about 160 um from the ingress registers to the
 farthest lane pin. On M2, the most resistive of its layers (about 46 ohm and
 0.18 fF per um), that is an RC product of about 240 ps, within the 320 ps
 slew limit of the SS library, so the bus needs no repeaters in the channel.
-Global-route congestion per strip and channel is reported with the first
-placement.
+
+The payload halves leave the ingress through the payload mux, which also
+feeds the header registers. Placed freely, the mux sat at the height of the
+central channel, and 176 of the payload nets took the channel beside the
+header bus (536 wires over 501 tracks at its fullest cut in the first global
+route of run 13). The floorplan therefore keeps the mux and the held beat
+(593 cells) in a placement region in the south-west corner, from the core
+edge to the lanes and up to 38 um (inside the south strip), and the ``in_*`` pins at the south end of
+the west edge below 100 um. From the corner the south strip is the shorter
+way east. ``scripts/strip_congestion.tcl`` reports every strip and channel
+after each global route.
 
 Orientations and pins
 ---------------------
@@ -1300,19 +1316,19 @@ Orientations and pins
      - Effect
    * - ``u_lane0``
      - R0
-     - (28.0, 40.0)
+     - (28.032, 39.96)
      - header pins face the channel, rebuilt pins the south strip
    * - ``u_lane1``
      - MX
-     - (28.0, 140.56)
+     - (28.032, 181.44)
      - header pins face the channel, rebuilt pins the north strip
    * - ``u_lane2``
      - MY
-     - (118.834, 40.0)
+     - (136.224, 39.96)
      - as lane 0, mirrored east to west
    * - ``u_lane3``
      - R180
-     - (118.834, 140.56)
+     - (136.224, 181.44)
      - as lane 1, mirrored east to west
 
 With these orientations every lane takes its header from the central channel,
@@ -1329,15 +1345,15 @@ block's centre.
      - Note
    * - payload SRAM 0
      - MY
-     - (205.668, 49.56)
+     - (240.354, 101.616)
      - pins face east, toward the egress
    * - payload SRAM 1
      - MY
-     - (205.668, 135.56)
+     - (240.354, 185.616)
      - stacked above SRAM 0
    * - tag FIFO
      - MY
-     - (230.558, 8.0)
+     - (265.244, 73.584)
      - below SRAM 0, pin edge aligned with the SRAMs'
 
 .. list-table:: Top pins
@@ -1347,7 +1363,7 @@ block's centre.
    * - Edge
      - Ports
      - Layers
-   * - west
+   * - west, below 100 um
      - ``in_*`` (307 pins)
      - M4 and M6
    * - east
@@ -1366,7 +1382,7 @@ Power grid
 
 VDD and VSS bumps alternate in both directions at a 50 um pitch over the whole
 block. The bumps are centred at 27 + 50k um in x and y, 42 bumps over the
-built 288.36 x 336.15 um block with VDD at the south-west one (21 VDD, 21 VSS),
+built 318.33 x 343.17 um block with VDD at the south-west one (21 VDD, 21 VSS),
 as ``scripts/bump_map.py`` writes them into ``signoff/rohcd_bumps.toml``
 (``doc/grid.rst`` gives the map). Each bump is
 given to ``signoff`` as the source points on the M9 straps of its net under
@@ -1679,7 +1695,7 @@ Size summary
      - 28,000
      - 1,260 um2
      - 5,820.1
-     - 288.36 x 336.15 (built)
+     - 318.33 x 343.17 (built, run 13)
    * - whole block
      - 110,000
      -

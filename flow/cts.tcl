@@ -425,10 +425,23 @@ if {[llength $block_clocks]} {
   $lane_net setSigType CLOCK
   [$lane_root findITerm Y] connect $lane_net
   [$lane_root findITerm A] connect $clock_net
+
+  # Give each lane pin a buffer of its own beside it, since one buffer for the four pins (22.4 fF each) left them
+  # 120 ps of slew at SS
   foreach {iterm net} $block_clocks {
-    $iterm connect $lane_net
+    set lane [[$iterm getInst] getName]
+    set pin_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${lane}_clock_buffer]
+    lassign [$iterm getAvgXY] found x y
+    $pin_buffer setLocation $x $y
+    $pin_buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${lane}_clock]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $lane_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
   }
   global_connect
+  detailed_placement -max_displacement $legalize_displacement
   estimate_parasitics -placement
   repair_clock_nets
   estimate_parasitics -placement
@@ -469,7 +482,10 @@ detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 report_checks -path_delay min -scenes ff -group_path_count 10000 -slack_max 0 -format end > $build_dir/reports/cts_hold_endpoints.txt
-repair_timing -hold -hold_margin $hold_margin
+# Allow the top 40% of its cells as hold buffers, since its ports and scan inputs took more than the tool's 20% after
+# its tree (run 16); a partition keeps the 20%
+set hold_buffer_percent [expr {[llength $blocks] ? 40 : 20}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_displacement
 check_placement
 

@@ -9,10 +9,12 @@ set mapping_flavours {L R}
 
 # floorplan
 set west_strip 28.0
-set east_strip 50.0
-set north_strip 25.0
+set east_strip 80.0
+set north_strip 32.0
 set south_strip 40.0
 set central_channel 12.0
+set ingress_pin_top 100.0
+set mux_region_top 38.0
 set clock_channel 6.0
 set core_margin 1.08
 set macro_halo 2.0

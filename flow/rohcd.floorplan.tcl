@@ -36,9 +36,10 @@ set channel_east [expr {round(($east_x + $lane_width) * $dbu)}]
 set channel_south [expr {round(($south_y + $lane_height) * $dbu)}]
 set channel_north [expr {round($north_y * $dbu)}]
 
-# Keep every cell out of a region: block it and cut the rows out of it, keeping their parts on either side
+# Keep every cell out of a region by cutting the rows out of it, keeping their parts on either side. No placement
+# blockage is added, because global placement counts every blockage of the block into the fixed area of the
+# payload mux region below, whose utilization then turned negative and the placement diverged (GPL-0305).
 proc keep_out {x_min y_min x_max y_max} {
-  odb::dbBlockage_create [ord::get_db_block] $x_min $y_min $x_max $y_max
   cut_rows_out $x_min $y_min $x_max $y_max
 }
 proc cut_rows_out {x_min y_min x_max y_max} {
@@ -72,7 +73,10 @@ proc cut_rows_out {x_min y_min x_max y_max} {
 keep_out $channel_west $channel_south $channel_east $channel_north
 puts "floorplan: central channel [format %.3f [expr {$north_y - $south_y - $lane_height}]] um, clock channel [format %.3f [expr {$east_x - $west_x - $lane_width}]] um"
 
-# Stack the payload SRAMs and the tag FIFO east of the lanes, pins facing the egress logic at the east edge
+# Stack the payload SRAMs and the tag FIFO east of the lanes, pins facing the egress logic at the east edge. The
+# stack stands low, with SRAM 0 from the lanes' south edge up, so that the payload halves from the mux in the
+# south-west corner reach their staging registers beside the SRAMs shorter along the south strip than through the
+# central channel; centred, 191 of them took the channel.
 set payload {}
 set tags {}
 foreach inst [$block getInsts] {
@@ -86,7 +90,7 @@ if {[llength $payload] != 2 || [llength $tags] != 1} {
 }
 set payload [lsort $payload]
 set sram_x [snap [expr {$east_x + $lane_width + $macro_halo}] $site_width]
-set stack_y [expr {floor(($die_height - 2 * 84.0 - 28.0) / 2 / 0.048) * 0.048}]
+set stack_y [expr {floor(($south_y - 28.0) / 0.048) * 0.048}]
 place_macro -macro_name [lindex $tags 0] -location [list [expr {$sram_x + 33.25 - 8.36}] $stack_y] -orientation MY
 place_macro -macro_name [lindex $payload 0] -location [list $sram_x [expr {$stack_y + 28.0}]] -orientation MY
 place_macro -macro_name [lindex $payload 1] -location [list $sram_x [expr {$stack_y + 28.0 + 84.0}]] -orientation MY
@@ -108,8 +112,9 @@ set clock_x [expr {0.012 + round(($west_x + $lane_width + $clock_channel / 2 - 0
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4}
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0.2] -pin_size {0.024 0.4}
 
-# Bring ingress in on the west edge and send egress out on the east edge
-set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:[format %.3f $south_y]-[format %.3f [expr {$north_y + $lane_height}]]
+# Bring ingress in at the south end of the west edge, beside the payload mux below, and send egress out on the east
+# edge
+set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:[format %.3f $core_lly]-[format %.3f $ingress_pin_top]
 set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:*
 
 # Put feedback and the ring on the north edge, and the test ports south around the clock
@@ -118,3 +123,52 @@ set_io_pin_constraint -pin_names [get_ports {fb_*}] -region top:[format %.3f $cl
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[format %.3f [expr {$clock_x - 40.0}]]-[format %.3f [expr {$clock_x + 40.0}]]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# Keep the payload mux and the held beat in the south-west corner, so that the payload halves run east along the
+# south strip. Placed freely, the mux sat at the height of the central channel and sent 176 of the payload nets
+# through it beside the header bus.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} [$master getName]]}]
+}
+set mux_cells {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_buffer\.(low|high)_data_n\\\[} [$inst getName]]} {
+    lappend pending [$inst findITerm D]
+  }
+  if {[string match {u_ingress.held_data_n\\\[*} [$inst getName]]} {
+    dict set mux_cells [$inst getName] $inst
+  }
+}
+while {[llength $pending]} {
+  set iterm [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[sequential $inst] || [dict exists $mux_cells [$inst getName]]} {
+      continue
+    }
+    dict set mux_cells [$inst getName] $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+}
+set mux_region [odb::dbRegion_create $block payload_mux]
+odb::dbBox_create $mux_region [expr {round($core_llx * $dbu)}] [expr {round($core_lly * $dbu)}] \
+  [expr {round($west_x * $dbu)}] [expr {round($mux_region_top * $dbu)}]
+set mux_group [odb::dbGroup_create $mux_region payload_mux]
+dict for {name inst} $mux_cells {
+  $mux_group addInst $inst
+}
+puts "floorplan: [dict size $mux_cells] payload mux cells kept in the south-west corner"

@@ -14,7 +14,10 @@ estimate_parasitics -global_routing
 report_stage route_global
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Allow the top 40% of its cells as hold buffers, since its ports and scan inputs took more than the tool's 20% after
+# its tree (run 16); a partition keeps the 20%
+set hold_buffer_percent [expr {[llength $blocks] ? 40 : 20}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_displacement
 check_placement
 

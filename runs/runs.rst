@@ -139,3 +139,43 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - not routed
      - not routed
      - 4,699 (top's own cells)
+   * - 13
+     - rohcd
+     - working tree after f0bfbee
+     - global route of the placement (three iterations) in four floorplan steps
+     - -69.7 (placement, ideal clocks)
+     - -238.3
+     - -9.2
+     - 90,029 to 65,233 (three iterations)
+     - not routed
+     - 4,751 (top's own cells)
+   * - 14
+     - rohcd_lane
+     - 0cf0077
+     - ECO and finish (routed again, GDS)
+     - -32.4
+     - -70.6
+     - +7.0
+     - 0 (global route)
+     - 1 (router)
+     - 5,636
+   * - 15
+     - rohcd_lane
+     - f0bfbee
+     - full signoff run with --record
+     - -32.35 (signoff)
+     - -130.1
+     - +8.0 (signoff)
+     - 0
+     - 1 (signoff routing)
+     - 5,592
+   * - 16
+     - rohcd
+     - working tree after f0bfbee
+     - clock tree on the run-13 placement
+     - -104.9
+     - -1,153.7
+     - +9.8
+     - not routed
+     - not routed
+     - 5,723 (top's own cells)

@@ -9,20 +9,20 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd after its clock tree, supply grid hidden (run 10)](runs/pictures/rohcd_cts.png)
+![rohcd after its clock tree, supply grid hidden (run 16)](runs/pictures/rohcd_cts.png)
 
 The block after its clock tree: the four lanes in a 2 x 2 array around the central and clock
-channels, the two payload SRAMs and the tag FIFO on the east side, ingress pins on the west edge and
-egress pins on the east edge.
+channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
+the egress column beside them, ingress pins at the south end of the west edge and egress pins on the
+east edge.
 
 **Status: not signed off.** The RTL, the specification, both benches and the protocol models are in
-place. The lane is routed to GDS by `make`, and its first full `signoff` run (run 11) passes the
-bench, coverage, mutants, equivalence, crossings, LVS, DRC, gate-level simulation, power and IR
-checks. Still open there: setup (-32.9 ps at SS), hold in shift mode (-28.8 ps), slew on 32 pins, port
-register skew, one router marker, 157 registers whose next state differs from the RTL in gate-level
-simulation, and constant outputs without a written reason. The top has its clock tree (-264.4 ps at
-SS), but its global route overflows around the payload and egress paths, so it has no route, no GDS
-and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
+place. The lane is routed to GDS by `make` through a timing ECO, and its full `signoff` run (run 15,
+recorded in `runs/signoff.csv`) passes every check but two: setup (-32.35 ps at SS, 29 endpoints) and
+one router marker where two SRAMs abut. The top was given a wider east column and a lower SRAM stack
+(318.33 x 343.17 um, run 13), and its clock tree now lands at 572 ps (run 16, -104.9 ps setup before
+routing), but its global route still overflows over lanes 0 and 2, so it has no route, no GDS and no
+`signoff` run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,17 +31,17 @@ and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,189 routed | runs 02, 08, 11 |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 46,397 after the clock tree, 5,597 of them hold buffers | runs 05, 10 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.9 ps in `signoff` (119 endpoints), +10.3 ps in the flow's own report; top after its clock tree -264.4 ps (TNS -1,889 ps) | run 11 (signoff on 08e12a9), run 10 (dc717d7) |
-| Hold at FF | 8 ps uncertainty | lane routed: func met in `signoff`, shift -28.8 ps from `scan_en`; -28.6 ps at the static SRAM in the flow's own report; top +8.9 ps after its clock tree | run 11 (08e12a9), run 10 (dc717d7) |
-| Partition utilization | 54% | 53.9% after placement, 60.8% routed | runs 08, 11 |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the ECO | runs 02, 08, 14 |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 45,153 after the clock tree, 7,970 of them hold buffers | runs 05, 16 |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.35 ps in `signoff` (29 endpoints), -32.4 ps in the flow's own report; top after its clock tree -104.9 ps (TNS -1,154 ps) | run 15 (signoff on f0bfbee), run 16 |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+8.0 ps); top +9.8 ps after its clock tree | run 15 (f0bfbee), run 16 |
+| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO | runs 08, 14 |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 |
-| Top channels | at most 12 um | central 11.95 um, clock channel 6.0 um | run 10 |
-| SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 11, 10 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS); top's registers at 665 to 800 ps; not measured flat | runs 11, 10 |
-| Global-route congestion (review DR10) | every strip and channel routable | south strip 62%, central channel 97% of its fullest cut; the east region and the lanes overflow | run 10 |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane 0.11% VDD, 0.10% VSS at 17.6 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the placed top read 1.85% at 0.1 activity (estimate) | run 11 (08e12a9); `doc/grid.rst` |
+| Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 |
+| SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 14, 16 |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS), port registers within `signoff`'s skew limit after the ECO; top's registers at 572.2 ps mean, units from 555.8 to 673.9 ps, lanes at 585.6 ps (flow's estimate); not measured flat | runs 15, 16 |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | after three iterations: central channel 399 of 501 tracks, south strip 48%, north strip 54%; the router runs 151 and 178 wires over lanes 0 and 2, which leave no track | run 13 |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; not yet run on the lane's final netlist | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814 |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
