@@ -1303,6 +1303,12 @@ the west edge below 100 um. From the corner the south strip is the shorter
 way east. ``scripts/strip_congestion.tcl`` reports every strip and channel
 after each global route.
 
+The top is routed globally with CUGR. FastRoute kept payload nets on straight
+routes over lanes 0 and 2, which leave no track on M2 to M6, while the south
+strip beside them stood at 48% (run 13). CUGR routed the same placement with
+3,256 wires of overflow, most of them where the clock channel crosses the
+central channel.
+
 Orientations and pins
 ---------------------
 

@@ -8,8 +8,20 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
+# Route the top with CUGR. FastRoute ran payload nets straight over lanes 0 and 2, which leave no track on M2 to M6,
+# and overflowed by 90,029 after three iterations while the south strip stood at 48% (run 13). CUGR leaves the lowest
+# signal layer to pin access, so it is given M1 to keep M2, and it ends with some overflow at the channels' crossing,
+# which the strip report below gives and the detailed router takes on.
+set global_route_options {}
+set detailed_route_options {}
+if {[llength $blocks]} {
+  set_routing_layers -signal M1-$max_routing_layer -clock M4-$max_routing_layer
+  set global_route_options {-use_cugr -allow_congestion}
+  set detailed_route_options [list -bottom_routing_layer M2 -top_routing_layer $max_routing_layer]
+}
+
 # Route globally and repair against the routed estimate
-global_route -congestion_report_file $build_dir/reports/congestion.rpt
+global_route {*}$global_route_options -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
 repair_design -max_wire_length $max_wire_length
@@ -23,7 +35,7 @@ check_placement
 
 # Route the repaired placement globally from scratch, since the incremental route stopped on congestion that a
 # full route of the same placement does not have (GRT-0116), and a full route takes seconds
-global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_route {*}$global_route_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 
 # Report the congestion of each strip and channel between the lanes
 if {[llength $blocks]} {
@@ -44,5 +56,5 @@ global_connect
 check_placement
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route {*}$detailed_route_options -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 write_stage route

@@ -78,7 +78,12 @@ lane 0, on M2 to M6, where the lanes leave no track, while the south strip
 stayed at 48% of its fullest cut. A global route of the same placement with
 CUGR (``-use_cugr``) kept the lanes clear (under 500 overflow over each)
 but put no wire on M2 and overfilled M4 in the central channel (35,969 in
-all). A FastRoute run with 40 iterations is recorded below once it ends.
+all), because it leaves the lowest signal layer to pin access. Given M1 as
+its lowest layer, CUGR used M2 to M7, left M1 empty and ended with 3,256
+wires of overflow, 1,380 of them in the clock channel where it crosses the
+central channel. A FastRoute run with 40 iterations was stopped at its 33rd
+without a result. The route stage now uses CUGR for the top, with M1 as its
+lowest global-routing layer and M2 as the detailed router's.
 
 .. image:: pictures/rohcd_place.png
    :width: 420

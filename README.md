@@ -21,8 +21,9 @@ place. The lane is routed to GDS by `make` through a timing ECO, and its full `s
 recorded in `runs/signoff.csv`) passes every check but two: setup (-32.35 ps at SS, 29 endpoints) and
 one router marker where two SRAMs abut. The top was given a wider east column and a lower SRAM stack
 (318.33 x 343.17 um, run 13), and its clock tree now lands at 572 ps (run 16, -104.9 ps setup before
-routing), but its global route still overflows over lanes 0 and 2, so it has no route, no GDS and no
-`signoff` run. Every miss stands in `signoff/pending` with its figure.
+routing). FastRoute ran payload nets over lanes 0 and 2; CUGR routes the same placement globally with
+3,256 wires of overflow, mostly where the clock channel crosses the central channel, and the route stage
+now uses it. The top's detailed route is not complete, so it has no GDS and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ routing), but its global route still overflows over lanes 0 and 2, so it has no 
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 |
 | SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 14, 16 |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS), port registers within `signoff`'s skew limit after the ECO; top's registers at 572.2 ps mean, units from 555.8 to 673.9 ps, lanes at 585.6 ps (flow's estimate); not measured flat | runs 15, 16 |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | after three iterations: central channel 399 of 501 tracks, south strip 48%, north strip 54%; the router runs 151 and 178 wires over lanes 0 and 2, which leave no track | run 13 |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | FastRoute after three iterations: central channel 399 of 501 tracks, south strip 48%, 151 and 178 wires over lanes 0 and 2, which leave no track; CUGR: 3,256 overflow in all, south strip 431 of 701 horizontal tracks at its fullest cut, clock channel 300 of 396 vertical | run 13 |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; not yet run on the lane's final netlist | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814 |
