@@ -24,6 +24,12 @@ if {[llength $blocks]} {
 global_route {*}$global_route_options -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage route_global
+
+# Repair the top against placement estimates, since its hold repair on the CUGR estimate went on for over 10
+# minutes without finishing a pass of 2,047 endpoints, each buffer routed again incrementally (run 17)
+if {[llength $blocks]} {
+  estimate_parasitics -placement
+}
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 # Allow the top 40% of its cells as hold buffers, since its ports and scan inputs took more than the tool's 20% after

@@ -179,3 +179,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - not routed
      - not routed
      - 5,723 (top's own cells)
+   * - 17
+     - rohcd
+     - 2837b57 and the route stage's placement-estimate repair
+     - global route, repair and a second global route (stopped on GRT-0076)
+     - -102.8 (placement estimate)
+     - -789.5
+     - +10.0
+     - 2,468 (first route), 35,999 (after repair)
+     - not routed
+     - top's own cells after repair, not written

@@ -23,7 +23,9 @@ one router marker where two SRAMs abut. The top was given a wider east column an
 (318.33 x 343.17 um, run 13), and its clock tree now lands at 572 ps (run 16, -104.9 ps setup before
 routing). FastRoute ran payload nets over lanes 0 and 2; CUGR routes the same placement globally with
 3,256 wires of overflow, mostly where the clock channel crosses the central channel, and the route stage
-now uses it. The top's detailed route is not complete, so it has no GDS and no `signoff` run. Every miss stands in `signoff/pending` with its figure.
+now uses it. After repair, the second global route crowds the block's centre (35,999 overflow) and
+stops on a clock net without guides (run 17), so the top has no detailed route, no GDS and no `signoff`
+run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
