@@ -20,15 +20,18 @@ if {[llength $blocks]} {
   set detailed_route_options [list -bottom_routing_layer M2 -top_routing_layer $max_routing_layer]
 }
 
-# Route globally and repair against the routed estimate
-global_route {*}$global_route_options -congestion_report_file $build_dir/reports/congestion.rpt
-estimate_parasitics -global_routing
-report_stage route_global
-
-# Repair the top against placement estimates, since its hold repair on the CUGR estimate went on for over 10
-# minutes without finishing a pass of 2,047 endpoints, each buffer routed again incrementally (run 17)
+# Repair slew, setup and hold, then route globally from scratch. A partition repairs against the estimate of a
+# first global route; its incremental route after repair stopped on congestion that a full route of the same
+# placement does not have (GRT-0116). The top repairs against placement estimates and is routed by CUGR once,
+# because a second CUGR route in the same session, with nothing changed, overflowed by 35,517 instead of 2,468 and
+# stopped on a clock net without guides (GRT-0076), and its hold repair on the CUGR estimate did not finish a pass
+# in over 10 minutes (run 17).
 if {[llength $blocks]} {
   estimate_parasitics -placement
+} else {
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage route_global
 }
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
@@ -38,10 +41,11 @@ set hold_buffer_percent [expr {[llength $blocks] ? 40 : 20}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_displacement
 check_placement
-
-# Route the repaired placement globally from scratch, since the incremental route stopped on congestion that a
-# full route of the same placement does not have (GRT-0116), and a full route takes seconds
 global_route {*}$global_route_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+if {[llength $blocks]} {
+  estimate_parasitics -global_routing
+  report_stage route_global
+}
 
 # Report the congestion of each strip and channel between the lanes
 if {[llength $blocks]} {

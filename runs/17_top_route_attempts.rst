@@ -31,6 +31,12 @@ Lines from the tool reports::
     Total wire overflow:   35999     Min resource: -187.0333333333333     Bottleneck: (1, 243, 297)
     [ERROR GRT-0076] Net clknet_2_2_0_clk does not have route guides.
 
-Open: the crowding at the block's centre after repair, which the first
-route did not show, and CUGR's handling of the clock nets in a second
-route. The top has no detailed route and no GDS.
+A test on the clock-tree database showed the cause. Two CUGR routes in a
+row in one session, with nothing changed between them, gave 2,468 and then
+35,517 wires of overflow (``Min resource: -187.03`` again), and the second
+stopped on the same GRT-0076. The second route of a session starts from the
+first one's usage, so the crowding is not in the placement. The route stage
+now repairs the top against placement estimates first and routes it with
+CUGR once, ahead of fill and detailed routing.
+
+The top has no detailed route and no GDS in this record.
