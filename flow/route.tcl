@@ -13,11 +13,9 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 # signal layer to pin access, so it is given M1 to keep M2, and it ends with some overflow at the channels' crossing,
 # which the strip report below gives and the detailed router takes on.
 set global_route_options {}
-set detailed_route_options {}
 if {[llength $blocks]} {
   set_routing_layers -signal M1-$max_routing_layer -clock M4-$max_routing_layer
   set global_route_options {-use_cugr -allow_congestion}
-  set detailed_route_options [list -bottom_routing_layer M2 -top_routing_layer $max_routing_layer]
 }
 
 # Repair slew, setup and hold, then route globally from scratch. A partition repairs against the estimate of a
@@ -66,5 +64,7 @@ global_connect
 check_placement
 
 # Route in detail
-detailed_route {*}$detailed_route_options -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# Route in detail from M2 at both levels; the top gave CUGR M1 only for pin access, and its guides leave M1 empty
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 write_stage route
