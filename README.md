@@ -38,7 +38,7 @@ run. Every miss stands in `signoff/pending` with its figure.
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 45,153 after the clock tree, 7,970 of them hold buffers | runs 05, 16 |
 | Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.35 ps in `signoff` (29 endpoints), -32.4 ps in the flow's own report; top after its clock tree -104.9 ps (TNS -1,154 ps) | run 15 (signoff on f0bfbee), run 16 |
 | Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+8.0 ps); top +9.8 ps after its clock tree | run 15 (f0bfbee), run 16 |
-| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO | runs 08, 14 |
+| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO (the floorplan script fails it on the final database) | runs 08, 14 |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 |
 | SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 14, 16 |
@@ -46,7 +46,7 @@ run. Every miss stands in `signoff/pending` with its figure.
 | Global-route congestion (review DR10, DR32) | every strip and channel routable | FastRoute after three iterations: central channel 399 of 501 tracks, south strip 48%, 151 and 178 wires over lanes 0 and 2, which leave no track; CUGR: 3,256 overflow in all, south strip 431 of 701 horizontal tracks at its fullest cut, clock channel 300 of 396 vertical | run 13 |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; not yet run on the lane's final netlist | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814 |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-14 netlist |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
