@@ -39,4 +39,14 @@ first one's usage, so the crowding is not in the placement. The route stage
 now repairs the top against placement estimates first and routes it with
 CUGR once, ahead of fill and detailed routing.
 
+Attempt 3 ran the stage as it now stands. Its single CUGR route left 2,637
+wires of overflow, and its estimate read -2,241.8 ps of setup and -1,432.5 ps
+of hold, so the long routes of the first attempt remain. The first call of
+the detailed router stopped at once on ``-bottom_routing_layer`` (DRT-0509),
+which this OpenROAD no longer takes; the stage now sets the layers with
+``set_routing_layers``. The detailed router then started from the same
+global route. After 45 minutes at 8 threads its first pass was 80% done with
+14,845 violations, against 9,605 at the end of the lane's first pass, and it
+could not end within the session.
+
 The top has no detailed route and no GDS in this record.
