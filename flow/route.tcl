@@ -63,7 +63,6 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-# Route in detail
 # Route in detail from M2 at both levels; the top gave CUGR M1 only for pin access, and its guides leave M1 empty
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
