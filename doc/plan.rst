@@ -1296,12 +1296,15 @@ The payload halves leave the ingress through the payload mux, which also
 feeds the header registers. Placed freely, the mux sat at the height of the
 central channel, and 176 of the payload nets took the channel beside the
 header bus (536 wires over 501 tracks at its fullest cut in the first global
-route of run 13). The floorplan therefore keeps the mux and the held beat
-(593 cells) in a placement region in the south-west corner, from the core
-edge to the lanes and up to 38 um (inside the south strip), and the ``in_*`` pins at the south end of
-the west edge below 100 um. From the corner the south strip is the shorter
-way east. ``scripts/strip_congestion.tcl`` reports every strip and channel
-after each global route.
+route of run 13). The floorplan therefore keeps the mux (281 cells in the
+placed top) in a placement region in the south-west corner, from the core
+edge to the lanes and up to 38 um (inside the south strip), and the
+``in_*`` pins at the south end of the west edge below 100 um. From the corner
+the south strip is the shorter way east. The floorplan also puts the 256
+held-beat registers in the region, but the scan stage replaces every register
+by its scan twin, and the new instances join no group, so those registers are
+placed freely. ``scripts/strip_congestion.tcl`` reports every strip and
+channel after each global route.
 
 The top is routed globally with CUGR. FastRoute kept payload nets on straight
 routes over lanes 0 and 2, which leave no track on M2 to M6, while the south

@@ -27,7 +27,9 @@ Steps
    -3.1%. The floorplan now keeps cells out of the channels and SRAM halos
    by cutting the rows alone. The mux then sat at y 53 to 59 um, over lane
    0's south edge, and its nets still crossed lane 0 and the channel
-   (75,303).
+   (75,303). Of the 593 cells put in the region, the 256 held-beat
+   registers leave it at the scan stage, which replaces them by new scan
+   instances, so 281 cells stay in it after placement.
 3. The region up to 38 um, inside the south strip. The mux stayed there, but
    191 payload nets still took the channel (65,233), because the staging
    registers beside the centred SRAM stack were as near by the channel as

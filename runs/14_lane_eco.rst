@@ -1,6 +1,6 @@
-==========================
+=============================
 Run 14: the lane's timing ECO
-==========================
+=============================
 
 The lane's first full ``signoff`` run (run 11) left setup at -32.9 ps at SS,
 hold at -28.8 ps in mode ``shift`` from ``scan_en``, 20 port registers up to
@@ -60,3 +60,9 @@ rebuild from the checkout fills the rows once before routing.
 The repair met setup against the routed parasitics, and the new route took
 it back to -32.4 ps at ``u_front.crc_back[0]`` and at ten ``u_input.in_word``
 registers. A second round would need another full detailed route.
+
+.. image:: pictures/rohcd_lane_final.png
+   :width: 420
+
+The picture is the lane finished from the ECO, with the supply grid hidden.
+It replaces the run-11 picture of the same name.

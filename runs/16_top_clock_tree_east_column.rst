@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 Run 16: the top's clock tree on the east-column floorplan
-=====================================================
+=========================================================
 
 ``make top-cts`` on the step-4 placement of run 13, with the lane views of
 run 14 (the lane's own insertion is 260.0 ps at SS). Each lane clock pin now

@@ -34,16 +34,16 @@ run. Every miss stands in `signoff/pending` with its figure.
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the ECO | runs 02, 08, 14 |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 45,153 after the clock tree, 7,970 of them hold buffers | runs 05, 16 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.35 ps in `signoff` (29 endpoints), -32.4 ps in the flow's own report; top after its clock tree -104.9 ps (TNS -1,154 ps) | run 15 (signoff on f0bfbee), run 16 |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+8.0 ps); top +9.8 ps after its clock tree | run 15 (f0bfbee), run 16 |
-| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO (the floorplan script fails it on the final database) | runs 08, 14 |
-| Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 |
-| Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 |
-| SLVT share | at most 35% | lane 2.1% routed, top 1.1% after the clock tree | runs 14, 16 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS), port registers within `signoff`'s skew limit after the ECO; top's registers at 572.2 ps mean, units from 555.8 to 673.9 ps, lanes at 585.6 ps (flow's estimate); not measured flat | runs 15, 16 |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | FastRoute after three iterations: central channel 399 of 501 tracks, south strip 48%, 151 and 178 wires over lanes 0 and 2, which leave no track; CUGR: 3,256 overflow in all, south strip 431 of 701 horizontal tracks at its fullest cut, clock channel 300 of 396 vertical | run 13 |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the ECO | runs 02, 08, 14 (0cf0077) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 45,153 after the clock tree, 7,970 of them hold buffers | runs 05, 16 (37be22e) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.35 ps in `signoff` (29 endpoints), -32.4 ps in the flow's own report; top after its clock tree -104.9 ps (TNS -1,154 ps) | run 15 (signoff on f0bfbee), run 16 (37be22e) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+8.0 ps); top +9.8 ps after its clock tree | run 15 (f0bfbee), run 16 (37be22e) |
+| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO (the floorplan script fails it on the final database) | runs 08, 14 (0cf0077) |
+| Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
+| Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
+| SLVT share | at most 35% | lane 2.2% routed (`scripts/slvt_share.py` on the run-14 database), top 1.1% after the clock tree | runs 14 (0cf0077), 16 (37be22e) |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS), port registers within `signoff`'s skew limit after the ECO; top's registers at 572.2 ps mean, units from 555.8 to 673.9 ps, lanes at 585.6 ps (flow's estimate); not measured flat | runs 15 (f0bfbee), 16 (37be22e) |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | FastRoute after three iterations: central channel 399 of 501 tracks, south strip 48%, 151 and 178 wires over lanes 0 and 2, which leave no track; CUGR: 3,256 overflow in all, south strip 431 of 701 horizontal tracks at its fullest cut, clock channel 300 of 396 vertical | run 13 (37be22e) |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-14 netlist |
