@@ -79,6 +79,15 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key
 	$$(call run_openroad,$(1),finish,FINISH_FROM=$(3))
 endef
 
+# Post-route fixes on a routed stage, with the level's own settings
+define postroute_rules
+$(BUILD)/$(1)/postroute.key: $(BUILD)/$(1)/$(2).odb flow/postroute.tcl flow/$(1).postroute.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+	$$(write_key)
+
+$(BUILD)/$(1)/postroute.odb: $(BUILD)/$(1)/postroute.key
+	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=$(2))
+endef
+
 define level_rules
 $(call synth_rules,$(1),$(4))
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v,flow/$(1).floorplan.tcl $(2))
@@ -91,8 +100,9 @@ $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
 $(call final_rules,$(1),$(3),$(5))
 endef
 
-# The lane is finished from its timing ECO, the top from its routed database
-$(eval $(call level_rules,$(LANE_LEVEL),,,,eco))
+# The lane is finished from the post-route fixes on its timing ECO, the top from its routed database
+$(eval $(call postroute_rules,$(LANE_LEVEL),eco))
+$(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
 $(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,route))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own
@@ -106,7 +116,7 @@ $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_%.lib: $(BUILD)/$(LANE_LEVEL)/views.k
 	$(call run_openroad,$(LANE_LEVEL),views,VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE),views_$*)
 
 # Stage targets, for example make lane-place or make top-floorplan
-STAGES := synth floorplan pdn scan place cts route eco final
+STAGES := synth floorplan pdn scan place cts route eco postroute final
 stage_file = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
 $(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(call stage_file,$(LANE_LEVEL),$(stage))))

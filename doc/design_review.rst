@@ -392,6 +392,70 @@ That change was reviewed in the same way.
      - the floorplan check in CI
 
 
+Review of the clock channel, the top's router and the lane's SRAM gap
+=====================================================================
+
+The clock channel's rows were cut down to a window round the central channel,
+the top's global router went back to FastRoute, and the lane's post-route
+stage separates the two abutting SRAMs. That change was reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR37
+     - The SRAM gap is made on the routed lane, and the floorplan script
+       still abuts the SRAMs. The placement that CI checks, and any build
+       from the floorplan, start from the position that breaks the M4
+       spacing rule, and the plan's coordinates disagree with that script.
+     - medium
+     - The post-route stage runs ahead of the finish stage, the hand-off
+       views and ``signoff``, so every view shows the gap. The gap moves into
+       the floorplan script when the lane is next built from its floorplan.
+     - ``signoff`` routing check on the lane (run 19); the floorplan script
+       is open
+   * - DR38
+     - The window was said to hold header repeaters that the plan's own RC
+       estimate did not call for, and it left out the lanes' reset flops.
+       Nothing keeps other cells out of it.
+     - low
+     - The plan now names what the window is for, and slew repair decides
+       whether the header bus needs buffers there (DR33).
+     - ``signoff`` electrical check on the routed top
+   * - DR39
+     - The clock trunk and the arms to the strips cross 105.6 um of channel
+       with no rows on each side of the window, and the plan did not say how
+       the tree crosses it.
+     - medium
+     - The plan states that the trunk and arms run unbuffered on M5 to M7
+       there.
+     - the clock tree of run 20, ``signoff`` clocks and electrical checks
+   * - DR40
+     - The window's rows must be on the supply grid, and the grid table
+       named only the strips.
+     - low
+     - The top's core grid puts rails on every row and M5 and M6 straps over
+       the whole core, the channel included.
+     - ``signoff`` grid check on the routed top
+   * - DR41
+     - The router was chosen by comparing FastRoute on the new placement
+       with CUGR on the old one.
+     - low
+     - The plan gives both routers on both placements.
+     - run 18
+   * - DR42
+     - The window of 24 um is not a whole number of rows.
+     - low
+     - Rows are kept only where they lie wholly inside it, 88 on either
+       side, as the plan now says.
+     - the floorplan of run 20
+
 Protocol models
 ===============
 

@@ -1129,7 +1129,8 @@ strip of the top, and the floorplan is built around that.
                        south strip (40 um): payload halves, tag bus,
                        south row mux and bus, tag FIFO at the east end,
                        scan and clock pins
-      vc: vertical channel (6 um) with the clock trunk
+      vc: vertical channel (6 um) with the clock trunk, rows only within
+          24 um of the central channel
 
 Lane outline
 ------------
@@ -1168,8 +1169,19 @@ outline is fixed at RTL freeze.
      - face west, into the lane
    * - older word
      - R0
-     - (84.348, 2.496), below the current SRAM
+     - (84.348, 2.304), 0.192 um below the current SRAM
      - face west, into the lane
+
+The floorplan script stands the older SRAM against the current one at
+(84.348, 2.496). There the current SRAM's lowest pin (``rd_out[0]``, M4) is
+48 nm from the older SRAM's M4 obstruction, where a wide shape needs 72 nm,
+and the router reported it as its one marker (runs 11 and 14). The lane's
+post-route stage (``flow/postroute.tcl``, settings in
+``flow/rohcd_lane.postroute.tcl``) moves the older SRAM down by four M4 tracks
+into its own halo, with its supply vias, and routes its nets again. The
+finish stage, the hand-off views and ``signoff`` read the result (run 19).
+The gap belongs in the floorplan script. It is left there until the lane is
+next built from its floorplan, because it changes every later stage (DR37).
 
 The ASAP7 SRAMs have their signal pins on M4 along one edge and block M1 to M4
 only. The older SRAM stands below the current SRAM at the east edge, so both
@@ -1306,11 +1318,25 @@ by its scan twin, and the new instances join no group, so those registers are
 placed freely. ``scripts/strip_congestion.tcl`` reports every strip and
 channel after each global route.
 
-The top is routed globally with CUGR. FastRoute kept payload nets on straight
-routes over lanes 0 and 2, which leave no track on M2 to M6, while the south
-strip beside them stood at 48% (run 13). CUGR routed the same placement with
-3,256 wires of overflow, most of them where the clock channel crosses the
-central channel.
+The vertical channel between the lane columns keeps rows only where they lie
+wholly within 24 um of the central channel (88 rows on either side,
+``clock_channel_window`` in ``flow/rohcd.cfg.tcl``). The window holds the
+buffers at the lanes' clock pins, the lanes' reset flops and any buffers that
+slew repair gives the header bus (DR33). Elsewhere the channel carries the
+clock trunk and the tree's arms to the north and south strips on M5 to M7
+without buffers, 105.6 um on each side of the window, which the tree's wire
+setting (M5, 19 ohm per um) puts well inside the slew limit.
+
+With rows along its whole length, placement put 1,317 signal cells in the
+channel on the run-16 tree (324 logic, 907 repair and 86 hold buffers).
+Their nets took its vertical tracks, and global routing went round the lanes,
+which leave the top no horizontal layer. On the run-13 placement FastRoute
+overflowed by 90,029 wires and CUGR by 1,838, with routes of up to four times
+their pins' span. On the placement with the window, FastRoute overflowed
+nowhere and CUGR by 91 wires, but CUGR still took routes of up to 760 um
+beyond a net's span and its estimate read -1,622.5 ps of setup against
+-272.4 ps for FastRoute (run 18). The top is therefore routed with FastRoute,
+as the lane is.
 
 Orientations and pins
 ---------------------

@@ -16,6 +16,8 @@ set central_channel 12.0
 set ingress_pin_top 100.0
 set mux_region_top 38.0
 set clock_channel 6.0
+# rows of the clock channel on either side of the central channel, for the lane pin buffers and header repeaters
+set clock_channel_window 24.0
 set core_margin 1.08
 set macro_halo 2.0
 set macro_side_halo 1.0

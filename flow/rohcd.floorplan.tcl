@@ -71,6 +71,18 @@ proc cut_rows_out {x_min y_min x_max y_max} {
 
 # Keep the channel free of cells and rows, so that it carries no rails, taps or tie cells either
 keep_out $channel_west $channel_south $channel_east $channel_north
+
+# Keep the clock channel's rows only in a window round its crossing with the central channel, for the lanes' clock
+# pin buffers and the header repeaters. With rows along its whole length, placement put 1,317 signal cells there
+# (324 logic, 907 repair, 86 hold buffers), their nets took its vertical tracks, and global routing detoured round
+# the lanes: FastRoute overflowed by 90,029 and CUGR took routes of four times their pins' span (run 13). With the
+# window, FastRoute routed the placement with no overflow (run 18).
+set clock_channel_west [expr {round(($west_x + $lane_width) * $dbu)}]
+set clock_channel_east [expr {round($east_x * $dbu)}]
+keep_out $clock_channel_west [expr {round($south_y * $dbu)}] $clock_channel_east \
+  [expr {$channel_south - round($clock_channel_window * $dbu)}]
+keep_out $clock_channel_west [expr {$channel_north + round($clock_channel_window * $dbu)}] $clock_channel_east \
+  [expr {round(($north_y + $lane_height) * $dbu)}]
 puts "floorplan: central channel [format %.3f [expr {$north_y - $south_y - $lane_height}]] um, clock channel [format %.3f [expr {$east_x - $west_x - $lane_width}]] um"
 
 # Stack the payload SRAMs and the tag FIFO east of the lanes, pins facing the egress logic at the east edge. The

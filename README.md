@@ -72,10 +72,12 @@ the placed lane and the synthesized top, and runs the four-state and SLVT script
 self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
-`-route`, `-eco`, `-final` for either level), `make lane-views`, `make model`. A stage runs again only
-when the content of its inputs changes. The lane is finished from its timing ECO (`flow/eco.tcl`: port
-register clock skew, slew, setup and hold on the extracted layout, then a full detailed route), and the top
-from its routed database. Build results go to `build/`. The top is built on the routed lane's
+`-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`. A stage runs
+again only when the content of its inputs changes. The lane goes through a timing ECO (`flow/eco.tcl`: port
+register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
+post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
+current one, a full detailed route, then cells on paths short of 20 ps swapped to SLVT on the extracted
+layout), from which it is finished. The top is finished from its routed database. Build results go to `build/`. The top is built on the routed lane's
 views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on the lane and then on the top, and then
