@@ -1178,10 +1178,10 @@ The floorplan script stands the older SRAM against the current one at
 and the router reported it as its one marker (runs 11 and 14). The lane's
 post-route stage (``flow/postroute.tcl``, settings in
 ``flow/rohcd_lane.postroute.tcl``) moves the older SRAM down by four M4 tracks
-into its own halo, with its supply vias, and routes its nets again. The
+into its own halo, with its supply vias, and routes every net again. The
 finish stage, the hand-off views and ``signoff`` read the result (run 19).
-The gap belongs in the floorplan script. It is left there until the lane is
-next built from its floorplan, because it changes every later stage (DR37).
+The gap belongs in the floorplan script. It moves there when the lane is next
+built from its floorplan, since it changes every later stage (DR37).
 
 The ASAP7 SRAMs have their signal pins on M4 along one edge and block M1 to M4
 only. The older SRAM stands below the current SRAM at the east edge, so both

@@ -26,6 +26,18 @@ for path in gds.split(","):
         merged.add(cell.name)
     print(f"gds: merged {path}")
 
+# Add the database's own wire shapes, which reach past a path's last point where the DEF reader stops at it
+routing_layers = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+added = 0
+with open(wires) as wire_list:
+    units = float(wire_list.readline().split()[1])
+    for line in wire_list:
+        name, x_min, y_min, x_max, y_max = line.split()
+        layer = layout.layer(pya.LayerInfo(routing_layers[name], 0))
+        top.shapes(layer).insert(pya.DBox(int(x_min) / units, int(y_min) / units, int(x_max) / units, int(y_max) / units))
+        added += 1
+print(f"gds: added {added} wire shapes from the database")
+
 # Fail on any placed cell that still has no layout, except the SRAMs, which ship without one. The vias that the
 # DEF reader builds (VIA_*) carry their own shapes and must not be empty.
 missing = []

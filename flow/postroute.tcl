@@ -107,9 +107,14 @@ global_route -congestion_report_file $build_dir/reports/postroute_congestion.rpt
 detailed_route -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
 write_db $build_dir/postroute_routed.odb
 
-# Time the new route from its written SPEF
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/postroute_routed.spef
+# Time the new route from its SPEF
+# Extraction runs in a session of its own, since it drops the router's patches from the database it works on.
+set extraction [open $build_dir/postroute_extract.tcl w]
+puts $extraction "read_db $build_dir/postroute_routed.odb"
+puts $extraction "extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules"
+puts $extraction "write_spef $build_dir/postroute_routed.spef"
+close $extraction
+exec openroad -exit -no_init -threads 8 $build_dir/postroute_extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/postroute_routed.spef
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 report_stage postroute_routed

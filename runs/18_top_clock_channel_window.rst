@@ -53,10 +53,10 @@ Lines from the tool reports::
      - -2,119.5 ps (CUGR)
      - -272.4 ps (FastRoute)
    * - Central channel, fullest cut
-     - 399 of 501 tracks (run 17, CUGR)
+     - 399 of 501 tracks (FastRoute, three iterations)
      - 447 of 501 tracks
    * - Clock channel, fullest vertical cut
-     - 156 of 113 tracks on M3 (run 17)
+     - 156 of 113 tracks on M3 (CUGR, run-16 tree)
      - 234 of 249 tracks
 
 CUGR still took detours on the window placement (up to 763 um beyond a net's

@@ -189,3 +189,43 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 2,468 (first route), 35,999 (after repair)
      - not routed
      - top's own cells after repair, not written
+   * - 18
+     - rohcd
+     - placements in a scratch checkout after 680f6ee
+     - global route of the placement, clock channel kept to a window
+     - -17.4 (placement, ideal clocks)
+     - -40.0
+     - -7.9
+     - 0 (FastRoute), 91 (CUGR)
+     - not routed
+     - 4,692 (top's own cells)
+   * - 19
+     - rohcd_lane
+     - 14a4dfd
+     - post-route fixes (SRAM gap, full route, SLVT swaps)
+     - +6.9
+     - 0
+     - +5.0
+     - 0 (global route)
+     - 0 (router)
+     - 5,636
+   * - 20
+     - rohcd
+     - 14a4dfd
+     - clock tree and global route; detailed route unfinished
+     - -82.6 (after the tree), -383.5 (global-route estimate)
+     - -932.3
+     - +9.7 (after the tree), -168.0 (estimate)
+     - 0
+     - not finished (4,228 after the second pass)
+     - 5,760 (top's own cells)
+   * - 21
+     - rohcd_lane
+     - working tree after 14a4dfd
+     - full signoff run with --record
+     - +0.17 (signoff)
+     - 0
+     - +5.4 (signoff)
+     - 0
+     - 0 (signoff routing and drc)
+     - 5,592

@@ -6,10 +6,10 @@ rohcd_lane,core_area_um2,12745
 rohcd_lane,die_area_um2,13241
 rohcd_lane,excepted_endpoints,0
 rohcd_lane,exceptions,2
-rohcd_lane,hold_slack_ns,0.008033
+rohcd_lane,hold_slack_ns,0.005442
 rohcd_lane,period_ns,1.25
-rohcd_lane,power_mw,17.7093
-rohcd_lane,setup_slack_ns,-0.03235
+rohcd_lane,power_mw,17.7378
+rohcd_lane,setup_slack_ns,0.000166
 rohcd_lane,synth_cells,30057
 rohcd_lane,timed_endpoints,44630
-rohcd_lane,wire_length_um,224334
+rohcd_lane,wire_length_um,224316

@@ -9,23 +9,22 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd after its clock tree, supply grid hidden (run 16)](runs/pictures/rohcd_cts.png)
+![rohcd after its clock tree, supply grid hidden (run 20)](runs/pictures/rohcd_cts.png)
 
 The block after its clock tree: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
 the egress column beside them, ingress pins at the south end of the west edge and egress pins on the
 east edge.
 
-**Status: not signed off.** The RTL, the specification, both benches and the protocol models are in
-place. The lane is routed to GDS by `make` through a timing ECO, and its full `signoff` run (run 15,
-recorded in `runs/signoff.csv`) passes every check but two: setup (-32.35 ps at SS, 29 endpoints) and
-one router marker where two SRAMs abut. The top was given a wider east column and a lower SRAM stack
-(318.33 x 343.17 um, run 13), and its clock tree now lands at 572 ps (run 16, -104.9 ps setup before
-routing). FastRoute ran payload nets over lanes 0 and 2; CUGR routes the same placement globally with
-3,256 wires of overflow, mostly where the clock channel crosses the central channel, and the route stage
-now uses it. After repair, the second global route crowds the block's centre (35,999 overflow) and
-stops on a clock net without guides (run 17), so the top has no detailed route, no GDS and no `signoff`
-run. Every miss stands in `signoff/pending` with its figure.
+**Status: the lane is signed off, the block is not.** The RTL, the specification, both benches and
+the protocol models are in place. The lane is routed to GDS by `make` through a timing ECO and its
+post-route fixes (run 19), and its full `signoff` run (run 21, recorded in `runs/signoff.csv`) ends in
+SIGNOFF PASS, with 0.17 ps of setup margin at SS. The top's clock channel now keeps rows only round the
+central channel, which ended the global-route detours round the lanes, and the top's clock tree routes
+globally with FastRoute and no overflow (runs 18, 20). Its tree lands late (the top's registers at
+649 ps against 500 to 600 ps), the global-route estimate reads -383.5 ps of setup and -168.0 ps of hold,
+and its detailed route had not ended, so the top has no GDS and no `signoff` run. Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,16 +33,16 @@ run. Every miss stands in `signoff/pending` with its figure.
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the ECO | runs 02, 08, 14 (0cf0077) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 45,153 after the clock tree, 7,970 of them hold buffers | runs 05, 16 (37be22e) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: -32.35 ps in `signoff` (29 endpoints), -32.4 ps in the flow's own report; top after its clock tree -104.9 ps (TNS -1,154 ps) | run 15 (signoff on f0bfbee), run 16 (37be22e) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+8.0 ps); top +9.8 ps after its clock tree | run 15 (f0bfbee), run 16 (37be22e) |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,184 after the clock tree, 7,623 of them hold buffers | runs 05, 20 |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top after its clock tree -82.6 ps (TNS -932 ps), -383.5 ps on the global-route estimate | runs 19, 21, 20 |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top +9.7 ps after its clock tree, -168.0 ps on the global-route estimate | runs 21, 20 |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO (the floorplan script fails it on the final database) | runs 08, 14 (0cf0077) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
-| SLVT share | at most 35% | lane 2.2% routed (`scripts/slvt_share.py` on the run-14 database), top 1.1% after the clock tree | runs 14 (0cf0077), 16 (37be22e) |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: registers balanced at 343 to 400 ps (late, SS), port registers within `signoff`'s skew limit after the ECO; top's registers at 572.2 ps mean, units from 555.8 to 673.9 ps, lanes at 585.6 ps (flow's estimate); not measured flat | runs 15 (f0bfbee), 16 (37be22e) |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | FastRoute after three iterations: central channel 399 of 501 tracks, south strip 48%, 151 and 178 wires over lanes 0 and 2, which leave no track; CUGR: 3,256 overflow in all, south strip 431 of 701 horizontal tracks at its fullest cut, clock channel 300 of 396 vertical | run 13 (37be22e) |
+| SLVT share | at most 35% | lane 4.8% routed (flow's report on the run-19 database), top 1.4% after the clock tree | runs 19, 20 |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, units from 451.1 to 718.4 ps, lanes at 666.4 ps (flow's estimate, late of the window); not measured flat | runs 21, 20 |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 454 of 501 tracks at its fullest cut (91%, over the 75% a strip may use), south strip 391 of 692, clock channel 237 of 248 vertical | run 20 |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-14 netlist |
