@@ -57,8 +57,8 @@ Lines from the tool reports::
      - 25,201
      - 21,827
 
-The detailed route was still in its second pass, with about 11,000
-violations at 70% of it, when this record was written, so the top has no
-routed database, GDS or ``signoff`` run yet. The central channel at 91% of
+The detailed route left 4,228 violations after its second pass and 3,375
+after its third, and had not ended when this record was written, so the top
+has no routed database, GDS or ``signoff`` run yet. The central channel at 91% of
 its tracks is over the 75% that a strip may use, and the late tree misses
 the insertion window. Both stay open.

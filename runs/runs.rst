@@ -217,7 +217,7 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - -932.3
      - +9.7 (after the tree), -168.0 (estimate)
      - 0
-     - not finished (4,228 after the second pass)
+     - not finished (3,375 after the third pass)
      - 5,760 (top's own cells)
    * - 21
      - rohcd_lane

@@ -33,19 +33,19 @@ and its detailed route had not ended, so the top has no GDS and no `signoff` run
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
-| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,184 after the clock tree, 7,623 of them hold buffers | runs 05, 20 |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top after its clock tree -82.6 ps (TNS -932 ps), -383.5 ps on the global-route estimate | runs 19, 21, 20 |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top +9.7 ps after its clock tree, -168.0 ps on the global-route estimate | runs 21, 20 |
-| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the ECO (the floorplan script fails it on the final database) | runs 08, 14 (0cf0077) |
+| Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,184 after the clock tree, 7,623 of them hold buffers | runs 05, 20 (14a4dfd) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top after its clock tree -82.6 ps (TNS -932 ps), -383.5 ps on the global-route estimate | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 20 (14a4dfd) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top +9.7 ps after its clock tree, -168.0 ps on the global-route estimate | runs 21 (c6c9ab0), 20 (14a4dfd) |
+| Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
-| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.4% after the clock tree | runs 19, 20 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, units from 451.1 to 718.4 ps, lanes at 666.4 ps (flow's estimate, late of the window); not measured flat | runs 21, 20 |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 454 of 501 tracks at its fullest cut (91%, over the 75% a strip may use), south strip 391 of 692, clock channel 237 of 248 vertical | run 20 |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.7 mW storm power (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 15 (f0bfbee); `doc/grid.rst` |
+| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.4% after the clock tree | runs 19, 20 (14a4dfd) |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, units from 451.1 to 718.4 ps, lanes at 666.4 ps (flow's estimate, late of the window); not measured flat | runs 21 (c6c9ab0), 20 (14a4dfd) |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 454 of 501 tracks at its fullest cut (91%, over the 75% a strip may use), south strip 391 of 692, clock channel 237 of 248 vertical | run 20 (14a4dfd) |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 21 (c6c9ab0); `doc/grid.rst` |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-19 netlist |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-19 netlist, f139cbe |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
@@ -76,8 +76,8 @@ again only when the content of its inputs changes. The lane goes through a timin
 register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
 post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
 current one, a full detailed route, then cells on paths short of 20 ps swapped to SLVT on the extracted
-layout), from which it is finished. The top is finished from its routed database. Build results go to `build/`. The top is built on the routed lane's
-views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
+layout), from which it is finished. The top is finished from its routed database. Build results go to
+`build/`. The top is built on the routed lane's views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on the lane and then on the top, and then
 the project's own checks of what `signoff` does not measure: flat timing and flat clock insertion
