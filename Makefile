@@ -95,7 +95,7 @@ $(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb,flow/$(1).pdn.tcl)
 $(call stage_rules,$(1),scan,$(BUILD)/$(1)/pdn.odb,)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/scan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,)
-$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,)
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,$(wildcard flow/$(1).route.tcl))
 $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
 $(call final_rules,$(1),$(3),$(5))
 endef

@@ -4,6 +4,19 @@ source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
 open_stage cts
 
+# A level's own routing settings, where it has a file of them: route_threads and droute_end_iter
+set route_settings $flow_dir/$design.route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
+set droute_args {}
+if {[info exists droute_end_iter]} {
+  lappend droute_args -droute_end_iter $droute_end_iter
+}
+
 set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
@@ -51,5 +64,5 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 {*}$droute_args
 write_stage route
