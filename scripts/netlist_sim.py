@@ -406,7 +406,9 @@ def verilator_build(top, sources, build_dir, threads, timeout, log, defines=(), 
     command += [f"+define+{define}" for define in defines]
     hierarchy = build_dir / "hierarchy.vlt"
     if blocks:
-        command += ["--hierarchical", str(hierarchy)]
+        # Build the C++ one job at a time: with two jobs, the top's link twice ran beside the lane library's build
+        # and failed on undefined Vrohcd_lane and rohcd_lane_protectlib references, and once passed
+        command += ["--hierarchical", str(hierarchy), "--build-jobs", "1"]
     command += [str(source) for source in sources]
 
     # Reuse the last build when the command and every source are the same
