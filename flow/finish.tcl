@@ -52,7 +52,10 @@ set gds_files [glob $kit_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 foreach block $blocks {
   lappend gds_files $build_root/$block/final.gds
 }
-set lef_files [concat [list $tech_lef] $cell_lefs [lmap macro $macros {macro_lef $macro}] [lmap block $blocks {string cat $build_root/$block/views/$block.lef}]]
+# KLayout looks up a relative LEF path beside the DEF, where it found no lane abstract and drew a dummy macro that
+# put the three mirrored lanes off their places (run 22), so every path is absolute
+set lef_files [concat [list $tech_lef] $cell_lefs [lmap macro $macros {macro_lef $macro}] \
+  [lmap block $blocks {file normalize $build_root/$block/views/$block.lef}]]
 exec klayout -zz -r $flow_dir/gds.py -rd def_file=$build_dir/final.def -rd lefs=[join $lef_files ,] \
   -rd gds=[join $gds_files ,] -rd tech=$kit_dir/KLayout/asap7.lyt -rd allow_empty=fakeram,fakeregfile \
   -rd wires=$build_dir/final_wires.txt -rd out=$build_dir/final.gds >@ stdout 2>@ stderr

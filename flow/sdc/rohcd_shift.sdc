@@ -78,5 +78,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# Bound scan_en into the ring chain's flops by one shift period, and not by the crossing bound above, because the tester
+# holds it through the whole shift and changes it only between shift and capture (run 22)
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # Bound the ring reset's path into its clk synchronizer by its 3.2 ns outside budget and one clk period, because its input delay counts in the arrival
 set_max_delay 4450 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
