@@ -94,6 +94,7 @@
       "+test=ring_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist",
+      "+test=bist_fault +fakeram7_256x256_stuck_bit=200 +fakeram7_256x256_stuck_word=100",
       "+test=registers",
       "+test=errors",
       "+test=random +seed=3"

@@ -161,7 +161,12 @@ block, the downlink compressor and the ring controller, each on its own clock.
    * - ``order``
      - Packets alternating between lanes 2 and 0, with lane 2 slowed by
        repairs, and random ``out_tready`` back-pressure. The output must stay
-       in arrival order and never hang.
+       in arrival order and never hang. Two more cases fill every payload line
+       with the egress closed, once in mid-packet and once with the last long
+       packet ending in a low half and one-line packets behind it. The ingress
+       must stop with at most 258 and 259 lines taken (the 256 lines plus the
+       packets that the registered ``in_tready`` still lets in) and no line
+       in use may be written.
      -
    * - ``core_reset``
      - ``rst_n`` alone in the middle of an input packet and of an output
@@ -182,6 +187,11 @@ block, the downlink compressor and the ring controller, each on its own clock.
      - A start refused in mid-traffic and with a long packet partly sent, a
        start accepted after the hold and the drain, all 15 SRAMs passing, and
        the first packets after BIST.
+     -
+   * - ``bist_fault``
+     - BIST with one read bit stuck at 1 in one word of the payload SRAM
+       model. Both payload SRAMs must fail, while the tag FIFO and every lane
+       pass.
      -
    * - ``registers``
      - Counters at full packet rate, register access during traffic, the

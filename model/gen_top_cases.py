@@ -382,6 +382,25 @@ def fill(block):
     return scenario
 
 
+def fill_short(block):
+    """Long packets that use exactly every payload line, then one-line packets behind them.
+
+    The last long packet ends in the low half of the 256th line, and each short packet's body
+    fits one low half, so the ingress must stop at the first of them and not write a line that
+    the long packets still hold.
+    """
+    scenario = Scenario("fill_short", block, 22)
+    flows = lane_flows(range(4), 1, first_context=5)
+    set_up(scenario, flows)
+    for index in range(10):
+        normal(scenario, flows[index % len(flows)], "UO-0", 1500, ISOLATE if index == 0 else 0,
+               expect={"drop": ""})
+    normal(scenario, flows[2], "UO-0", 981, expect={"drop": ""})
+    for index in range(40):
+        normal(scenario, flows[index % len(flows)], "UO-0", 24, expect={"drop": ""})
+    return scenario
+
+
 def core_pre(block):
     scenario = Scenario("core_pre", block, 14)
     flows = fresh_flows() + lane_flows(range(4), 3, first_context=10)
@@ -702,6 +721,7 @@ def main():
     scenarios.append(latency(Block()).close())
     scenarios.append(order(Block()).close())
     scenarios.append(fill(Block()).close())
+    scenarios.append(fill_short(Block()).close())
     block = Block()
     scenarios.append(core_pre(block).close())
     block.reset()

@@ -52,9 +52,11 @@ module rohcd_tb;
   localparam int BUFFER_LINES = 256;
   localparam int FILL_STALL = 200;
 
-  // Two accepted beats may still wait in the ingress registers when the buffer is full, and
-  // they can reach into two more lines
-  localparam int FILL_STAGED = 2;
+  // Three accepted beats may still wait in the ingress when the buffer is full, since in_tready
+  // is registered. Beats of long packets reach into two more lines, and three one-line packets
+  // into three.
+  localparam int FILL_STAGED_LONG = 2;
+  localparam int FILL_STAGED_SHORT = 3;
 
   // Limits of the specification
   localparam real INTERVAL_LIMIT = 2.0;
@@ -661,9 +663,6 @@ module rohcd_tb;
   endtask
 
   task automatic run_order();
-    int first;
-    int stalled;
-    int lines;
     power_on_reset();
     $display("[%0d] order: lanes 2 and 0 alternating, lane 2 slowed, egress back-pressure", cycle);
     u_egress.ready_percent = 55;
@@ -685,9 +684,19 @@ module rohcd_tb;
     u_egress.ready_percent = 100;
     check_counts("order", 0, COUNTS_ALL);
 
-    // Close the egress until the payload buffer is full, then let the block drain
+    // Fill the buffer within a packet, then exactly at a packet boundary with one-line
+    // packets waiting behind the long ones
+    fill_buffer("fill", FILL_STAGED_LONG);
+    fill_buffer("fill_short", FILL_STAGED_SHORT);
+  endtask
+
+  // Close the egress until the payload buffer is full, then let the block drain
+  task automatic fill_buffer(input string scenario, input int staged);
+    int first;
+    int stalled;
+    int lines;
     power_on_reset();
-    scenario_start("fill");
+    scenario_start(scenario);
     first = u_ingress.packet_limit;
     wait_drained(first, 20000);
     u_egress.ready_low = 1'b1;
@@ -698,16 +707,16 @@ module rohcd_tb;
       stalled = (in_tvalid && !in_tready) ? stalled + 1 : 0;
     end
     lines = lines_accepted(u_ingress.first_position[first]);
-    $display("[%0d] order: ingress stalled with %0d payload lines taken", cycle, lines);
+    $display("[%0d] %s: ingress stalled with %0d payload lines taken", cycle, scenario, lines);
     if (stalled < FILL_STALL) begin
-      fail("ingress never stalled with the egress closed");
-    end else if (lines < BUFFER_LINES || lines > BUFFER_LINES + FILL_STAGED) begin
-      fail($sformatf("ingress stalled with %0d payload lines taken, expected %0d to %0d", lines,
-                     BUFFER_LINES, BUFFER_LINES + FILL_STAGED));
+      fail($sformatf("%s: ingress never stalled with the egress closed", scenario));
+    end else if (lines < BUFFER_LINES || lines > BUFFER_LINES + staged) begin
+      fail($sformatf("%s: ingress stalled with %0d payload lines taken, expected %0d to %0d", scenario,
+                     lines, BUFFER_LINES, BUFFER_LINES + staged));
     end
     u_egress.ready_low = 1'b0;
-    scenario_finish("fill", 40000);
-    check_counts("fill", 0, COUNTS_ALL);
+    scenario_finish(scenario, 40000);
+    check_counts(scenario, 0, COUNTS_ALL);
   endtask
 
   // Payload lines that the accepted beats take, one for every 64 body octets begun
@@ -1153,6 +1162,38 @@ module rohcd_tb;
     $display("[%0d] status after BIST and traffic %h", cycle, value);
   endtask
 
+  // The payload SRAM model holds one read bit of one word at 1 in this run. Both payload SRAMs
+  // use that model, so both must fail while the tag FIFO and every lane pass. Later reads of
+  // other words are good, so a fail bit that does not stay set shows as a pass.
+  task automatic run_bist_fault();
+    int stuck_bit;
+    int stuck_word;
+    longint started;
+    power_on_reset();
+    $display("[%0d] bist_fault: BIST with a stuck read bit in one word of both payload SRAMs", cycle);
+    if (!$value$plusargs("fakeram7_256x256_stuck_bit=%d", stuck_bit) ||
+        !$value$plusargs("fakeram7_256x256_stuck_word=%d", stuck_word)) begin
+      fail("bist_fault runs only with +fakeram7_256x256_stuck_bit=N +fakeram7_256x256_stuck_word=A");
+    end
+
+    // Hold the idle block and start BIST
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+    wait_status(NODE_TOP, 16'h0001, 16'h0001, 40, "hold on an idle block");
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD | CONTROL_BIST);
+    started = cycle;
+    ports_closed = 1'b1;
+    expect_register(NODE_TOP, REG_STATUS, 16'h077E, 16'h0002, "BIST running with the fault");
+
+    // Read the pass and fail bits of every SRAM
+    wait_status(NODE_TOP, 16'h0004, 16'h0004, 200, "top BIST done");
+    expect_register(NODE_TOP, REG_STATUS, 16'h077F, 16'h0345, "top BIST result with payload read bit stuck");
+    for (int lane = 1; lane <= 4; lane++) begin
+      expect_register(3'(lane), REG_STATUS, 16'h0776, 16'h0074, "lane BIST result");
+    end
+    $display("[%0d] BIST done %0d cycles after the start, payload bit %0d of word %0d stuck", cycle,
+             cycle - started, stuck_bit, stuck_word);
+  endtask
+
   // Events at the ports that the top's counters count, since the scenario started
   function automatic int port_events(input logic [7:0] address);
     case (address)
@@ -1508,6 +1549,7 @@ module rohcd_tb;
       "ring_reset": run_ring_reset();
       "reset_min":  run_reset_min();
       "bist":       run_bist();
+      "bist_fault": run_bist_fault();
       "registers":  run_registers();
       "errors":     run_errors();
       "random":     run_random();
