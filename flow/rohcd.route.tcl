@@ -4,7 +4,7 @@
 # used 25 GB (run 20), and no other stage of the top runs beside it.
 set route_threads 12
 
-# Stop the detailed router after its eighth pass. On the same placement its first three passes left 21,827, 4,228
-# and 3,375 violations (run 20), so the later passes gain little each. A route that leaves markers is still a routed
-# database for a first signoff run; the markers stay listed in signoff/pending.
+# End the detailed route with pass 8, the ninth, since passes count from 0. The first three passes left 21,827, 4,228
+# and 3,375 violations in 2.7 hours (run 20), and a route that leaves markers still serves a first signoff run, with
+# the markers listed in signoff/pending. In run 22 the fourth pass took the count to 266 and the ninth to 1.
 set droute_end_iter 8

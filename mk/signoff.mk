@@ -22,11 +22,12 @@ SIGNOFF_SCRIPTS := check-timing-flat check-clock-flat check-slvt check-floorplan
 signoff-scripts: signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS)
 
+# OpenSTA alone, since OpenROAD's read_verilog needs a technology LEF (ORD-2010) that a netlist-only session lacks
 check-timing-flat:
-	openroad -exit -no_init scripts/timing_flat.tcl
+	sta -no_init -exit scripts/timing_flat.tcl
 
 check-clock-flat:
-	openroad -exit -no_init scripts/clock_flat.tcl
+	sta -no_init -exit scripts/clock_flat.tcl
 
 check-slvt:
 	python3 scripts/slvt_share.py rohcd_lane $(BUILD)/rohcd_lane/final.odb

@@ -229,3 +229,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - 0 (signoff routing and drc)
      - 5,592
+   * - 22
+     - rohcd
+     - d761ae9 (route), 1f3a2e4 (signoff)
+     - routed, full signoff run with --record
+     - -401.3 (signoff)
+     - -31,460 (signoff)
+     - -181.8 (signoff, shift), -48.5 (func at FF)
+     - 0
+     - 1 router marker; drc passes
+     - 5,525 (top's own cells)

@@ -127,9 +127,23 @@ proc flat_unannotated {tag} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
-      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $text -> missing pins partial]} {
     flat_fail $tag "the annotation report $report does not parse"
   }
-  return [list $missing $partial]
+
+  # Leave out drivers that drive no load, such as the clock tree's dummy loads, whose nets have no wire to extract
+  set pins [lmap name [split [string trim $pins] \n] {string trim $name}]
+  if {[llength $pins] != $missing} {
+    flat_fail $tag "the annotation report $report lists [llength $pins] unannotated drivers, not $missing"
+  }
+  set loadless 0
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                       && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
+      incr loadless
+    }
+  }
+  puts "$tag: $loadless unannotated drivers drive no load and are left out"
+  return [list [expr {$missing - $loadless}] $partial]
 }

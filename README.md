@@ -9,22 +9,21 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd after its clock tree, supply grid hidden (run 20)](runs/pictures/rohcd_cts.png)
+![rohcd routed, supply grid hidden (run 22)](runs/pictures/rohcd_final.png)
 
-The block after its clock tree: the four lanes in a 2 x 2 array around the central and clock
+The routed block: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
 the egress column beside them, ingress pins at the south end of the west edge and egress pins on the
 east edge.
 
 **Status: the lane is signed off, the block is not.** The RTL, the specification, both benches and
 the protocol models are in place. The lane is routed to GDS by `make` through a timing ECO and its
-post-route fixes (run 19), and its full `signoff` run (run 21, recorded in `runs/signoff.csv`) ends in
-SIGNOFF PASS, with 0.17 ps of setup margin at SS. The top's clock channel now keeps rows only round the
-central channel, which ended the global-route detours round the lanes, and the top's clock tree routes
-globally with FastRoute and no overflow (runs 18, 20). Its tree lands late (the top's registers at
-649 ps against 500 to 600 ps), the global-route estimate reads -383.5 ps of setup and -168.0 ps of hold,
-and its detailed route had not ended, so the top has no GDS and no `signoff` run. Every miss stands in
-`signoff/pending` with its figure.
+post-route fixes (run 19), and its full `signoff` run (run 21) ends in SIGNOFF PASS, with 0.17 ps of
+setup margin at SS. The top is now routed to GDS by `make` as well (run 22), with one router marker
+left, and its first full `signoff` run passes LVS, DRC, crossings, equivalence, gate-level simulation
+and power. It stays open on timing (-401.3 ps of setup at SS, -181.8 ps of hold), clock skew and slew,
+electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Every miss
+stands in `signoff/pending` with its figure, and run 22 gives the causes found so far.
 
 ## Targets and results
 
@@ -34,21 +33,27 @@ and its detailed route had not ended, so the top has no GDS and no `signoff` run
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,184 after the clock tree, 7,623 of them hold buffers | runs 05, 20 (14a4dfd) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top after its clock tree -82.6 ps (TNS -932 ps), -383.5 ps on the global-route estimate | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 20 (14a4dfd) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top +9.7 ps after its clock tree, -168.0 ps on the global-route estimate | runs 21 (c6c9ab0), 20 (14a4dfd) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF | runs 21 (c6c9ab0), 22 (1f3a2e4) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
-| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.4% after the clock tree | runs 19, 20 (14a4dfd) |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, units from 451.1 to 718.4 ps, lanes at 666.4 ps (flow's estimate, late of the window); not measured flat | runs 21 (c6c9ab0), 20 (14a4dfd) |
+| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.8% routed | runs 19 (14a4dfd), 22 (d761ae9) |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, lanes at 666.4 ps (flow's estimate, late of the window); routed, port registers up to 238.4 ps from their mean in `signoff` | runs 21 (c6c9ab0), 20 (14a4dfd), 22 (1f3a2e4) |
 | Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 454 of 501 tracks at its fullest cut (91%, over the 75% a strip may use), south strip 391 of 692, clock channel 237 of 248 vertical | run 20 (14a4dfd) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top not routed, a trial on the earlier placed top read 1.85% at 0.1 activity (estimate) | run 21 (c6c9ab0); `doc/grid.rst` |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on placed netlists; the top's final netlist is not built | `make netlist-bist-top` on placed netlists, e657814 |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the lane's final netlist shifts through all 8 of its chains | `make netlist-scan-lane`, `netlist-scan-top` on placed netlists, e657814; `make netlist-scan-lane` on the run-19 netlist, f139cbe |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run | `make ci` at 7423fdd |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`) | runs 21 (c6c9ab0), 22 (1f3a2e4) |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only bench,mutants` at f9e1126 |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
+
+One mutant of the top survives the bench: `start` held at 0 in the payload BIST engine's `running` term.
+It changes the ports only in the cycle after an accepted BIST start, where `out_tkeep`, `out_tlast` and
+`out_tuser` clear one cycle later while `out_tvalid` is low, which the specification leaves open. The
+bench's buffer-fill cases allow the ingress 2 and 3 lines past the 256 once full, a figure derived from
+the registered `in_tready` and not stated in the specification.
 
 ## What you need
 
@@ -71,7 +76,9 @@ the placed lane and the synthesized top, and runs the four-state and SLVT script
 self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
-`-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`. A stage runs
+`-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`. A level's
+route settings, where it has any, are in `flow/LEVEL.route.tcl` (the top routes on 12 threads and ends its
+detailed route with pass 8). A stage runs
 again only when the content of its inputs changes. The lane goes through a timing ECO (`flow/eco.tcl`: port
 register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
 post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
