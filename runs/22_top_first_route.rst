@@ -194,7 +194,7 @@ The project's own scripts on the same layouts:
      - func: -401.3 ps setup at SS, -66.2 ps hold at FF (1,274 endpoints); shift: -201.8 ps hold at SS; fails
    * - ``make ir-instances``
      - worst 1.20% at 1.25 times storm power (``u_lane2``, VSS), against 3%; passes
-   * - ``make check-clock-flat``, session func at SS
+   * - ``make check-clock-flat`` (its one session, func at SS)
      - clk sinks from 426.5 to 858.7 ps (skew 432.2 ps), port registers' mean 661.0 ps, lane pins at 386 to 391 ps; fails
    * - ``make netlist-scan-top``, ``make netlist-bist-top``
      - pass
@@ -207,5 +207,4 @@ out of it, and the check still fails when one lane net is removed from the
 lane's parasitics (4 drivers unannotated, one per lane).
 
 Not done in this run: a post-route timing stage for the top, the fix of the
-south strip's VSS rail and the gap between the payload SRAMs. The flat clock
-script's other sessions had not ended when this record was written.
+south strip's VSS rail and the gap between the payload SRAMs.
