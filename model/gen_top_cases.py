@@ -369,14 +369,19 @@ def order(block):
     return scenario
 
 
+def long_packets(scenario, flows, count):
+    """1,500-byte packets over the flows in turn, the first one isolated."""
+    for index in range(count):
+        normal(scenario, flows[index % len(flows)], "UO-0", 1500, ISOLATE if index == 0 else 0,
+               expect={"drop": ""})
+
+
 def fill(block):
     """Long packets behind a closed egress, until every payload line is in use."""
     scenario = Scenario("fill", block, 21)
     flows = lane_flows(range(4), 2, first_context=3)
     set_up(scenario, flows)
-    for index in range(16):
-        normal(scenario, flows[index % len(flows)], "UO-0", 1500, ISOLATE if index == 0 else 0,
-               expect={"drop": ""})
+    long_packets(scenario, flows, 16)
     for index in range(8):
         normal(scenario, flows[index % len(flows)], "UO-1", 64 + 30 * index, expect={"drop": ""})
     return scenario
@@ -392,9 +397,7 @@ def fill_short(block):
     scenario = Scenario("fill_short", block, 22)
     flows = lane_flows(range(4), 1, first_context=5)
     set_up(scenario, flows)
-    for index in range(10):
-        normal(scenario, flows[index % len(flows)], "UO-0", 1500, ISOLATE if index == 0 else 0,
-               expect={"drop": ""})
+    long_packets(scenario, flows, 10)
     normal(scenario, flows[2], "UO-0", 981, expect={"drop": ""})
     for index in range(40):
         normal(scenario, flows[index % len(flows)], "UO-0", 24, expect={"drop": ""})

@@ -1141,10 +1141,7 @@ module rohcd_tb;
     if (cycle - started > BIST_CYCLES + 600) begin
       fail($sformatf("BIST done seen %0d cycles after the start", cycle - started));
     end
-    expect_register(NODE_TOP, REG_STATUS, 16'h077F, 16'h007D, "top BIST result");
-    for (int lane = 1; lane <= 4; lane++) begin
-      expect_register(3'(lane), REG_STATUS, 16'h0776, 16'h0074, "lane BIST result");
-    end
+    expect_bist_result(16'h007D, "top BIST result");
     $display("[%0d] BIST done %0d cycles after the start, all 15 pass bits read", cycle, cycle - started);
     clocks(100);
     if (u_ingress.accepted_beats != 0) begin
@@ -1160,6 +1157,14 @@ module rohcd_tb;
     check_counts("bist_post", 0, COUNTS_ALL);
     reg_read(NODE_TOP, REG_STATUS, value);
     $display("[%0d] status after BIST and traffic %h", cycle, value);
+  endtask
+
+  // Read the top's BIST status bits and every lane's, which pass
+  task automatic expect_bist_result(input logic [15:0] top_status, input string what);
+    expect_register(NODE_TOP, REG_STATUS, 16'h077F, top_status, what);
+    for (int lane = 1; lane <= 4; lane++) begin
+      expect_register(3'(lane), REG_STATUS, 16'h0776, 16'h0074, "lane BIST result");
+    end
   endtask
 
   // The payload SRAM model holds one read bit of one word at 1 in this run. Both payload SRAMs
@@ -1186,10 +1191,7 @@ module rohcd_tb;
 
     // Read the pass and fail bits of every SRAM
     wait_status(NODE_TOP, 16'h0004, 16'h0004, 200, "top BIST done");
-    expect_register(NODE_TOP, REG_STATUS, 16'h077F, 16'h0345, "top BIST result with payload read bit stuck");
-    for (int lane = 1; lane <= 4; lane++) begin
-      expect_register(3'(lane), REG_STATUS, 16'h0776, 16'h0074, "lane BIST result");
-    end
+    expect_bist_result(16'h0345, "top BIST result with payload read bit stuck");
     $display("[%0d] BIST done %0d cycles after the start, payload bit %0d of word %0d stuck", cycle,
              cycle - started, stuck_bit, stuck_word);
   endtask
