@@ -41,10 +41,10 @@ stands in `signoff/pending` with its figure, and run 22 gives the causes found s
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
 | SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.8% routed | runs 19 (14a4dfd), 22 (d761ae9) |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, lanes at 666.4 ps (flow's estimate, late of the window); routed, port registers up to 238.4 ps from their mean in `signoff` | runs 21 (c6c9ab0), 20 (14a4dfd), 22 (1f3a2e4) |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 454 of 501 tracks at its fullest cut (91%, over the 75% a strip may use), south strip 391 of 692, clock channel 237 of 248 vertical | run 20 (14a4dfd) |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 451 of 501 tracks at its fullest cut (90%, over the 75% a strip may use), south strip 393 of 692, clock channel 244 of 248 vertical | run 22 (d761ae9) |
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`) | runs 21 (c6c9ab0), 22 (1f3a2e4) |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 (d761ae9 netlist) |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only bench,mutants` at f9e1126 |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
