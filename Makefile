@@ -95,7 +95,8 @@ $(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan.odb,flow/$(1).pdn.tcl)
 $(call stage_rules,$(1),scan,$(BUILD)/$(1)/pdn.odb,)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/scan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,)
-$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts.odb,$(wildcard flow/$(1).route.tcl))
+$(call stage_rules,$(1),groute,$(BUILD)/$(1)/cts.odb,flow/channel_snap.tcl $(wildcard flow/$(1).route.tcl))
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/groute.odb,$(wildcard flow/$(1).route.tcl))
 $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
 $(call final_rules,$(1),$(3),$(5))
 endef
@@ -116,7 +117,7 @@ $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_%.lib: $(BUILD)/$(LANE_LEVEL)/views.k
 	$(call run_openroad,$(LANE_LEVEL),views,VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE),views_$*)
 
 # Stage targets, for example make lane-place or make top-floorplan
-STAGES := synth floorplan pdn scan place cts route eco postroute final
+STAGES := synth floorplan pdn scan place cts groute route eco postroute final
 stage_file = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
 $(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(call stage_file,$(LANE_LEVEL),$(stage))))

@@ -456,6 +456,57 @@ way.
        side, as the plan now says.
      - the floorplan of run 20
 
+Review of the top's row cut, SRAM gap and global-route repair
+=============================================================
+
+The top's floorplan now leaves the rows beside the lanes' strip edges empty
+and stands the payload SRAMs four M4 tracks apart, and the top repairs timing
+in a global-route stage of its own, with new cells moved onto their paths
+round the lanes. That change was reviewed in the same way, while the stage
+still repaired on the global-route estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR43
+     - With M8 given to the global route as a ceiling layer, the block
+       stores M8 as its top routing layer, and ``check_floorplan.py`` then
+       fails the routed top against M7.
+     - medium
+     - The top sets no ceiling layer (run 23). Before one is used, the stage
+       must set the layers back to M7 ahead of writing its database.
+     - open; the code path is unused
+   * - DR44
+     - Where a new cell finds no room among the locked cells, the legalizer
+       ran again with only the clock tree's own cells locked, so flops could
+       move and their clock nets be routed differently, the condition of the
+       clock shifts in the run-22 scratch sessions.
+     - medium
+     - The fallback is gone, and the stage fails if the legalizer finds no
+       room with the unchanged cells locked.
+     - the top's global-route stage of run 23
+   * - DR45
+     - A new cell whose every candidate bin is full stayed where repair put
+       it, and the legalizer could then carry it up to 100 um, as in run 22.
+     - medium
+     - The stage fails on any such cell, and on any moved cell that the
+       legalizer carries more than 20 um from its site.
+     - the top's global-route stage of run 23; both checks were seen to
+       fail on a scratch repair with the bins closed and with no carry
+       allowed
+   * - DR46
+     - The M7 figures behind the ceiling layer had no run record.
+     - low
+     - Run 23 records them, from run 22's routed top and from scratch global
+       routes of the run-23 clock-tree database.
+     - run 23
+
 Protocol models
 ===============
 

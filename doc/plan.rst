@@ -1338,6 +1338,36 @@ beyond a net's span and its estimate read -1,622.5 ps of setup against
 -272.4 ps for FastRoute (run 18). The top is therefore routed with FastRoute,
 as the lane is.
 
+The top's only routing layer over a lane is M7, which runs vertically, so a
+net could cross a lane north to south but must go round it east to west.
+FastRoute, however, closes the top routing layer over any macro whose
+obstructions reach the layer below it, so with M7 as the top layer it closes
+M7 over the lanes as well. Only 3,080 of the top's 65,509 um of M7 lay over
+them in run 22, and the ring links between a lower and an upper lane went
+round through the west strip. Given M8 as well, at no capacity, FastRoute
+leaves M7 open. The top is routed with M7 closed over the lanes for now
+(``grt_ceiling_layer`` in ``flow/groute.tcl``, unset, DR43), since the
+ceiling has not yet been carried through a detailed route.
+
+Repair on placement estimates puts a long-wire buffer on the straight line
+between its pins, which for a net that crosses a lane lies over the lane.
+The legalizer then moved 183 such buffers by more than 20 um into the strips
+(up to 101.8 um), and the routes out to them and back missed setup by
+401.3 ps (run 22). The top therefore repairs in its own global-route stage
+(``flow/groute.tcl``). After each repair step (slew and capacitance, setup,
+then hold) every new cell that is off the rows, or off the shortest path
+round the lanes from its drivers to its farthest load, is moved to a row site
+on that path (``flow/channel_snap.tcl``). A site scores its path length plus
+half its distance from the cell, and a site whose 5.4 um bin is already 85%
+full is passed over, except beside the cell's own spot, where any room will
+do. The legalizer then runs with every cell that repair left
+unchanged locked, so that the clock tree and its sinks stay where the tree
+put them, and the top is routed globally once, after the last step. Repair
+on the global-route estimate is not used at the top, because every
+repair_timing inside an incremental route of the run-23 clock-tree database
+stopped with an edge usage of 65535 (GRT-0228 or GRT-0229). The detailed
+route follows the stage's guides in a stage of its own.
+
 Orientations and pins
 ---------------------
 
@@ -1380,15 +1410,16 @@ block's centre.
      - Note
    * - payload SRAM 0
      - MY
-     - (240.354, 101.616)
-     - pins face east, toward the egress
+     - (240.354, 39.984)
+     - pins face east, toward the egress; its south edge level with the
+       lanes'
    * - payload SRAM 1
      - MY
-     - (240.354, 185.616)
-     - stacked above SRAM 0
+     - (240.354, 124.176)
+     - stacked above SRAM 0, four M4 tracks (0.192 um) above it (DR37)
    * - tag FIFO
      - MY
-     - (265.244, 73.584)
+     - (265.244, 11.952)
      - below SRAM 0, pin edge aligned with the SRAMs'
 
 .. list-table:: Top pins
@@ -1458,6 +1489,14 @@ carry power only.
      - 0.018
      - 0.54
      - rails on every cell row, top and lanes
+
+The top has no rows under the grid's halo along the lanes' strip edges, nor
+in the row beyond it: three rows (0.81 um) below the lower lanes and above
+the upper ones. pdngen ends the M5 straps of each net at its last rail
+outside the halo, so the rail on the halo's edge itself reached the grid only
+beyond the lanes, and the south strip's top row dropped 34.7% on VSS
+(run 22). With that row gone, the outermost rail on either side is one that
+its own straps reach.
 
 These are the starting values, and the widths are adjusted by the IR analysis.
 The SRAMs have their supply pins as M4 rails across the macro, which the M5

@@ -72,6 +72,16 @@ proc cut_rows_out {x_min y_min x_max y_max} {
 # Keep the channel free of cells and rows, so that it carries no rails, taps or tie cells either
 keep_out $channel_west $channel_south $channel_east $channel_north
 
+# Cut the rows under the grid's halo along the lanes' strip edges, and one row beyond it. pdngen ends the core grid's
+# M5 straps at the last rail of their own net outside the halo, so the rail on the halo's edge itself reached the grid
+# only beyond the lanes, through up to 100 um of M2: 34.7% drop on VSS at the south strip's top row (run 22). With
+# the extra row cut, the outermost rail on either side is one that its straps reach.
+set strip_cut [expr {round(($row_halo + $row_height) * $dbu)}]
+set array_south [expr {round($south_y * $dbu)}]
+set array_north [expr {round(($north_y + $lane_height) * $dbu)}]
+cut_rows_out $channel_west [expr {$array_south - $strip_cut}] $channel_east $array_south
+cut_rows_out $channel_west $array_north $channel_east [expr {$array_north + $strip_cut}]
+
 # Keep the clock channel's rows only in a window round its crossing with the central channel, for the lanes' clock
 # pin buffers and the header repeaters. With rows along its whole length, placement put 1,317 signal cells there
 # (324 logic, 907 repair, 86 hold buffers), their nets took its vertical tracks, and global routing detoured round
@@ -102,13 +112,16 @@ if {[llength $payload] != 2 || [llength $tags] != 1} {
 }
 set payload [lsort $payload]
 set sram_x [snap [expr {$east_x + $lane_width + $macro_halo}] $site_width]
+# Leave four M4 tracks between the payload SRAMs. Abutting, SRAM 0's M4 obstruction stood 48 nm from SRAM 1's
+# read_data pin 0, where a wide shape needs 72 nm: the one routing marker of run 22, and the lane's DR37.
+set payload_gap 0.192
 set stack_y [expr {floor(($south_y - 28.0) / 0.048) * 0.048}]
 place_macro -macro_name [lindex $tags 0] -location [list [expr {$sram_x + 33.25 - 8.36}] $stack_y] -orientation MY
 place_macro -macro_name [lindex $payload 0] -location [list $sram_x [expr {$stack_y + 28.0}]] -orientation MY
-place_macro -macro_name [lindex $payload 1] -location [list $sram_x [expr {$stack_y + 28.0 + 84.0}]] -orientation MY
+place_macro -macro_name [lindex $payload 1] -location [list $sram_x [expr {$stack_y + 28.0 + 84.0 + $payload_gap}]] -orientation MY
 
 # Keep 2 um clear on each SRAM's pin side and 1 um on its other sides, with the gap to the lanes kept clear whole
-keep_out [expr {round(($sram_x - $macro_halo) * $dbu)}] [expr {round($stack_y * $dbu)}] [expr {round($sram_x * $dbu)}] [expr {round(($stack_y + 196.0) * $dbu)}]
+keep_out [expr {round(($sram_x - $macro_halo) * $dbu)}] [expr {round($stack_y * $dbu)}] [expr {round($sram_x * $dbu)}] [expr {round(($stack_y + 196.0 + $payload_gap) * $dbu)}]
 foreach name [concat $payload $tags] {
   set box [[$block findInst $name] getBBox]
   set pin_side [expr {round($macro_halo * $dbu)}]

@@ -8,3 +8,6 @@ set route_threads 12
 # and 3,375 violations in 2.7 hours (run 20), and a route that leaves markers still serves a first signoff run, with
 # the markers listed in signoff/pending. In run 22 the fourth pass took the count to 266 and the ninth to 1.
 set droute_end_iter 8
+
+# Route globally and repair on 4 threads, since global routing and repair use one thread for most of their time
+set groute_threads 4

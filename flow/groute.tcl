@@ -1,0 +1,104 @@
+# Global routing, with timing repair on the global-route estimate
+
+source [file join [file dirname [info script]] open.tcl]
+set clock_tree_built 1
+open_stage cts
+
+# A level's own routing settings, where it has a file of them: groute_threads, route_threads and grt_ceiling_layer
+set route_settings $flow_dir/$design.route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
+if {[info exists groute_threads]} {
+  set_thread_count $groute_threads
+} elseif {[info exists route_threads]} {
+  set_thread_count $route_threads
+}
+
+# Routing layers from M2, and from M4 for the clock, up to the level's top layer. With grt_ceiling_layer, global
+# routing gets the layer above as well, at no capacity: FastRoute closes the top routing layer over a hardened block
+# whose obstructions reach the layer below it, so the top's M7, its one layer over the lanes, carried 3,080 of its
+# 65,509 um there and its nets went round the lanes (run 22).
+proc set_global_routing_layers {} {
+  set top $::max_routing_layer
+  if {[info exists ::grt_ceiling_layer]} {
+    set top $::grt_ceiling_layer
+  }
+  set_routing_layers -signal M2-$top -clock M4-$::max_routing_layer
+  set_global_routing_layer_adjustment M2-$::max_routing_layer $::routing_adjustment
+  if {$top ne $::max_routing_layer} {
+    set_global_routing_layer_adjustment $top 1.0
+  }
+}
+
+# Fail if a global route uses a layer above the level's top layer
+proc check_global_route_layers {} {
+  set top [[[ord::get_db_tech] findLayer $::max_routing_layer] getRoutingLevel]
+  set above 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top} {
+        incr above
+        break
+      }
+    }
+  }
+  if {$above} {
+    error "$above nets have global routes above $::max_routing_layer"
+  }
+}
+
+set_dont_use $dont_use
+set_global_routing_layers
+
+# Time scan_en's hold as mode shift does, from the registers' mean clock arrival, so that hold repair covers it. The
+# functional constraints hold it at 0 by case analysis and give it no input delay, so it was never repaired, and it
+# missed hold by 181.8 ps in mode shift at SS on the tree's late registers (run 22).
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+if {![llength $blocks]} {
+  # A partition repairs against the estimate of a first global route; its incremental route after repair stopped on
+  # congestion that a full route of the same placement does not have (GRT-0116)
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage route_global_initial
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  detailed_placement -max_displacement $legalize_displacement
+  check_placement
+  global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+} else {
+  # The top repairs on placement estimates and moves each new cell onto its net's path round the lanes before the
+  # legalizer sees it. Repair put its long-wire buffers on the straight line over the lanes, the legalizer moved 183
+  # of them by more than 20 um into the strips, and the routes to them missed setup by 401 ps (run 22). Repair on the
+  # global-route estimate is left out: on this database every repair_timing inside an incremental route stopped
+  # with an edge usage of 65535 (GRT-0228, run 23).
+  source $flow_dir/channel_snap.tcl
+  estimate_parasitics -placement
+  channel_snap::init
+  repair_design -max_wire_length $max_wire_length
+  channel_snap::place_new_cells $legalize_displacement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+  channel_snap::place_new_cells $legalize_displacement
+  estimate_parasitics -placement
+
+  # Allow the top 40% of its cells as hold buffers, since its ports and scan inputs took more than the tool's 20%
+  # after its tree (run 16)
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  channel_snap::place_new_cells $legalize_displacement
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt
+  check_placement
+  channel_snap::report_displacement $build_dir/reports/channel_snap.txt
+}
+check_global_route_layers
+estimate_parasitics -global_routing
+report_stage route_global
+
+# Report the congestion of each strip and channel between the lanes
+if {[llength $blocks]} {
+  source $flow_dir/../scripts/strip_congestion.tcl
+  report_strip_congestion $build_dir/reports/strip_congestion.txt
+}
+write_stage groute

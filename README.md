@@ -76,9 +76,12 @@ the placed lane and the synthesized top, and runs the four-state and SLVT script
 self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
-`-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`. A level's
-route settings, where it has any, are in `flow/LEVEL.route.tcl` (the top routes on 12 threads and ends its
-detailed route with pass 8). A stage runs
+`-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`.
+The `groute` stage routes globally and repairs timing on that estimate (at the top, inside an incremental
+route, with new cells moved onto their paths round the lanes by `flow/channel_snap.tcl`), and `route`
+routes in detail in its guides. A level's route settings, where it has any, are in `flow/LEVEL.route.tcl`
+(the top routes on 12 threads, ends its detailed route with pass 8, and gives its global route M8 at no
+capacity so that M7 stays open over the lanes). A stage runs
 again only when the content of its inputs changes. The lane goes through a timing ECO (`flow/eco.tcl`: port
 register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
 post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
