@@ -12,6 +12,20 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
+# Fail on a placed cell that no LEF defines. KLayout draws a dummy macro for it with only a warning, and the
+# mirrored lanes then stood off their places in the GDS (run 22).
+defined = set()
+for path in lefs.split(","):
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                defined.add(words[1])
+undefined = sorted({layout.cell(index).name for index in top.each_child_cell()
+                    if not layout.cell(index).name.startswith("VIA_") and layout.cell(index).name not in defined})
+if undefined:
+    raise RuntimeError("cells that no LEF defines: " + " ".join(undefined))
+
 # Replace each cell's abstract by its layout
 merged = set()
 for path in gds.split(","):

@@ -138,7 +138,14 @@ proc flat_unannotated {tag} {
   }
   set loadless 0
   foreach name $pins {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      flat_fail $tag "the unannotated driver $name in $report is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
     if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
                        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
       incr loadless
