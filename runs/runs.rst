@@ -239,3 +239,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - 1 router marker; drc passes
      - 5,525 (top's own cells)
+   * - 23
+     - rohcd
+     - d531fc1
+     - floorplan to global route, with repair before it
+     - -279.1 (global-route estimate)
+     - -10,376.8
+     - -55.9 (estimate)
+     - 0
+     - not routed in detail
+     - 5,866 (top's own cells)
