@@ -81,7 +81,10 @@ in this run, and its global-route estimates were no better:
      - -56.9
 
 Both rows are with the tree's non-default rules dropped; with them kept the
-closed route read -177.1 ps.
+closed route read -177.1 ps. With the final repair stage below, a scratch
+copy with the ceiling read -360.0 ps of setup, TNS -10,524.4 ps and
+-98.6 ps of hold, against -279.1 ps, -10,376.8 ps and -55.9 ps without it,
+so opening M7 this way does not pay at the global route yet.
 
 Repair before the global route
 ------------------------------
@@ -155,6 +158,47 @@ The next step is to keep the feedback gathering and the top node together
 (a region at the window, or M7 open over the lanes), ahead of any detailed
 route.
 
+The worst path is not alone. The 20 worst endpoints, all 100 to 280 ps
+short, are the top node's ``pending_data``, the register ring's
+``reg_data``, the BIST start, the payload staging registers, the ingress
+index and seed registers, ``in_tready``, an ingress clock-gate enable and a
+scan input of lane 3.
+
+Two scratch sessions on the stage's database, at 4 threads, show where the
+remaining loss sits. ``repair_design`` and ``repair_timing -setup`` on its
+global-route estimate, with no incremental route opened by the script, did
+not stop (unlike the eight tries above) and took the estimate to -115.8 ps
+and a TNS of -996.0 ps in 22 minutes, the worst endpoint then being
+``u_lane3/scan_in[4]``, which mode func holds still. Moving that repair's
+219 new cells onto their paths and routing globally again from scratch gave
+most of it back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch session on the run-23 stage database
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - Its global route, as the stage left it
+     - -279.1
+     - -10,376.8
+     - -55.9
+   * - Repair on that estimate
+     - -115.8
+     - -996.0
+     - -55.9
+   * - New cells moved, legalized, routed again from scratch
+     - -246.4
+     - -15,991.1
+     - -63.8
+
+The same endpoint groups come back after the new route, whose paths differ
+from the ones the repair was made for, as in run 22's scratch sessions. A
+repair on the global-route estimate therefore only pays if the route after
+it changes only the nets that the repair touched, which is what the
+incremental route is for, and that route is what stopped with GRT-0228 here.
+
 The stage's own checks were each seen to fail on a scratch repair of the
 run-22 database: with every bin closed (959 new cells found no free row
 site) and with no carry allowed (958 cells carried by the legalizer).
@@ -167,6 +211,9 @@ Also in this run
   defines: fakeram_256x64``, and with every LEF it wrote the GDS.
 - ``scripts/flat_load.tcl`` looks an unannotated driver up as a pin or a
   port and fails if it is neither, where it crashed on a port before.
+- The stage gives ``scan_en`` a hold input delay from the registers' mean
+  clock arrival, as mode shift does, so that hold repair covers the
+  -181.8 ps that run 22 missed in shift. Its effect is not measured yet.
 - The lane goes through the new global-route stage when it is next built,
   with its own repair unchanged, so its route, finish and sign-off (run 21)
   will run again.
