@@ -1,4 +1,4 @@
-# Global routing, with timing repair on the global-route estimate
+# Global routing and timing repair
 
 source [file join [file dirname [info script]] open.tcl]
 set clock_tree_built 1
@@ -15,41 +15,20 @@ if {[info exists groute_threads]} {
   set_thread_count $route_threads
 }
 
-# Routing layers from M2, and from M4 for the clock, up to the level's top layer. With grt_ceiling_layer, global
-# routing gets the layer above as well, at no capacity: FastRoute closes the top routing layer over a hardened block
-# whose obstructions reach the layer below it, so the top's M7, its one layer over the lanes, carried 3,080 of its
-# 65,509 um there and its nets went round the lanes (run 22).
-proc set_global_routing_layers {} {
-  set top $::max_routing_layer
-  if {[info exists ::grt_ceiling_layer]} {
-    set top $::grt_ceiling_layer
-  }
-  set_routing_layers -signal M2-$top -clock M4-$::max_routing_layer
-  set_global_routing_layer_adjustment M2-$::max_routing_layer $::routing_adjustment
-  if {$top ne $::max_routing_layer} {
-    set_global_routing_layer_adjustment $top 1.0
-  }
-}
-
-# Fail if a global route uses a layer above the level's top layer
-proc check_global_route_layers {} {
-  set top [[[ord::get_db_tech] findLayer $::max_routing_layer] getRoutingLevel]
-  set above 0
-  foreach net [[ord::get_db_block] getNets] {
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getRoutingLevel] > $top} {
-        incr above
-        break
-      }
-    }
-  }
-  if {$above} {
-    error "$above nets have global routes above $::max_routing_layer"
-  }
-}
-
 set_dont_use $dont_use
-set_global_routing_layers
+
+# Route from M2, and the clock from M4, up to the level's top layer. With grt_ceiling_layer, global routing also gets
+# the layer above at no capacity: FastRoute closes the top routing layer over a block whose obstructions reach the
+# layer below it, so the top's M7, its one layer over the lanes, carried 3,080 of its 65,509 um there (run 22).
+set grt_top_layer $max_routing_layer
+if {[info exists grt_ceiling_layer]} {
+  set grt_top_layer $grt_ceiling_layer
+}
+set_routing_layers -signal M2-$grt_top_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+if {$grt_top_layer ne $max_routing_layer} {
+  set_global_routing_layer_adjustment $grt_top_layer 1.0
+}
 
 # Time scan_en's hold as mode shift does, from the registers' mean clock arrival, so that hold repair covers it. The
 # functional constraints hold it at 0 by case analysis and give it no input delay, so it was never repaired, and it
@@ -72,8 +51,8 @@ if {![llength $blocks]} {
   # The top repairs on placement estimates and moves each new cell onto its net's path round the lanes before the
   # legalizer sees it. Repair put its long-wire buffers on the straight line over the lanes, the legalizer moved 183
   # of them by more than 20 um into the strips, and the routes to them missed setup by 401 ps (run 22). Repair on the
-  # global-route estimate is left out: on this database every repair_timing inside an incremental route stopped
-  # with an edge usage of 65535 (GRT-0228, run 23).
+  # global-route estimate is left out for now: inside an incremental route opened by global_route -start_incremental,
+  # every repair_timing on this database stopped with an edge usage of 65535 (GRT-0228, run 23).
   source $flow_dir/channel_snap.tcl
   estimate_parasitics -placement
   channel_snap::init
@@ -92,7 +71,21 @@ if {![llength $blocks]} {
   check_placement
   channel_snap::report_displacement $build_dir/reports/channel_snap.txt
 }
-check_global_route_layers
+
+# Fail on a global route above the level's top layer
+set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
+set above 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      incr above
+      break
+    }
+  }
+}
+if {$above} {
+  error "$above nets have global routes above $max_routing_layer"
+}
 estimate_parasitics -global_routing
 report_stage route_global
 

@@ -96,6 +96,10 @@ new cells moved inside the open route, with a fresh incremental route per
 repair step, and with one incremental route and no moves until its end, with
 and without the ceiling and the clock's non-default rules. All eight
 sessions stopped in ``repair_timing -setup``, after the first global route.
+A ninth, on the stage's final database with nothing moved and the
+non-default rules kept, stopped the same way, while the same repair with no
+incremental route opened ran through (below), so the opened route is what
+fails.
 
 ``flow/groute.tcl`` therefore repairs the top on placement estimates, as
 before, but after each step (slew and capacitance, setup, hold)
@@ -196,8 +200,9 @@ most of it back:
 The same endpoint groups come back after the new route, whose paths differ
 from the ones the repair was made for, as in run 22's scratch sessions. A
 repair on the global-route estimate therefore only pays if the route after
-it changes only the nets that the repair touched, which is what the
-incremental route is for, and that route is what stopped with GRT-0228 here.
+it changes only the nets that the repair touched. ORFS gets that by
+repairing outside any incremental route and opening one only around the
+legalizer, which this run's scratch sessions did not yet try in full.
 
 The stage's own checks were each seen to fail on a scratch repair of the
 run-22 database: with every bin closed (959 new cells found no free row
