@@ -136,6 +136,11 @@ bin has room at all. The stage moved 405 new cells, 18 of them by more than
 region overflows, and the central channel is still at 450 of 501 tracks at
 its fullest cut.
 
+The stage's script was then tidied (its two procs inlined), and a scratch
+run of the committed script on the same clock-tree database gave the same
+figures to the tenth of a picosecond. That run's database is the stage's
+cached result.
+
 Lines from the stage's log::
 
     route_global: worst setup slack -279.1 ps, setup TNS -10376.8 ps (ss), worst hold slack -55.9 ps (ff)
@@ -202,7 +207,35 @@ from the ones the repair was made for, as in run 22's scratch sessions. A
 repair on the global-route estimate therefore only pays if the route after
 it changes only the nets that the repair touched. ORFS gets that by
 repairing outside any incremental route and opening one only around the
-legalizer, which this run's scratch sessions did not yet try in full.
+legalizer. A last scratch session did so, with the new cells moved onto
+their paths inside the opened route, and nothing stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch session, ORFS order, on the run-23 stage database
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - ``repair_design`` on the estimate
+     - -212.2
+     - -5,154.9
+     - -55.9
+   * - its 77 moved cells legalized, incremental route ended
+     - -216.5
+     - -11,979.3
+     - -55.9
+   * - ``repair_timing -setup`` on the new estimate
+     - -115.8
+     - -3,173.6
+     - -55.9
+   * - its 7 moved cells legalized, incremental route ended
+     - -115.8
+     - -4,909.8
+     - -55.9
+
+The two steps took 18 minutes at 4 threads. Hold was not repaired in that
+session. This order is the next form of the stage.
 
 The stage's own checks were each seen to fail on a scratch repair of the
 run-22 database: with every bin closed (959 new cells found no free row
