@@ -1346,8 +1346,9 @@ M7 over the lanes as well. Only 3,080 of the top's 65,509 um of M7 lay over
 them in run 22, and the ring links between a lower and an upper lane went
 round through the west strip. Given M8 as well, at no capacity, FastRoute
 leaves M7 open. The top is routed with M7 closed over the lanes for now
-(``grt_ceiling_layer`` in ``flow/groute.tcl``, unset, DR43), since the
-ceiling has not yet been carried through a detailed route.
+(``grt_ceiling_layer`` in ``flow/groute.tcl``, unset, DR43), since with
+the ceiling the top's estimate was worse (-360.0 against -279.1 ps of setup
+in run 23) and the ceiling has not been carried through a detailed route.
 
 Repair on placement estimates puts a long-wire buffer on the straight line
 between its pins, which for a net that crosses a lane lies over the lane.

@@ -77,11 +77,12 @@ self-tests.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
 `-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`.
-The `groute` stage routes globally and repairs timing on that estimate (at the top, inside an incremental
-route, with new cells moved onto their paths round the lanes by `flow/channel_snap.tcl`), and `route`
-routes in detail in its guides. A level's route settings, where it has any, are in `flow/LEVEL.route.tcl`
-(the top routes on 12 threads, ends its detailed route with pass 8, and gives its global route M8 at no
-capacity so that M7 stays open over the lanes). A stage runs
+The `groute` stage repairs timing and routes globally: the lane repairs on the estimate of a first global
+route, and the top repairs on placement estimates with each new cell moved onto its path round the lanes
+by `flow/channel_snap.tcl` before the legalizer, and is then routed once. `route` routes in detail in the
+global route's guides. A level's route settings, where it has any, are in `flow/LEVEL.route.tcl` (the top
+repairs and routes globally on 4 threads, routes in detail on 12 and ends its detailed route with pass 8).
+A stage runs
 again only when the content of its inputs changes. The lane goes through a timing ECO (`flow/eco.tcl`: port
 register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
 post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
