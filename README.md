@@ -22,8 +22,11 @@ post-route fixes (run 19), and its full `signoff` run (run 21) ends in SIGNOFF P
 setup margin at SS. The top is now routed to GDS by `make` as well (run 22), with one router marker
 left, and its first full `signoff` run passes LVS, DRC, crossings, equivalence, gate-level simulation
 and power. It stays open on timing (-401.3 ps of setup at SS, -181.8 ps of hold), clock skew and slew,
-electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Every miss
-stands in `signoff/pending` with its figure, and run 22 gives the causes found so far.
+electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Run 23
+mends the floorplan behind the marker and the drop and repairs the top before its global route, whose
+estimate now reads -279.1 ps of setup; the top has not been routed in detail or signed off since, so
+neither fix is measured yet. Every miss stands in `signoff/pending` with its figure, and runs 22 and 23
+give the causes found so far.
 
 ## Targets and results
 
@@ -34,15 +37,15 @@ stands in `signoff/pending` with its figure, and run 22 gives the causes found s
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF | runs 21 (c6c9ab0), 22 (1f3a2e4) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -279.1 ps (TNS -10.4 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 23 (d531fc1) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: -55.9 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
 | SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.8% routed | runs 19 (14a4dfd), 22 (d761ae9) |
 | Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, lanes at 666.4 ps (flow's estimate, late of the window); routed, port registers up to 238.4 ps from their mean in `signoff` | runs 21 (c6c9ab0), 20 (14a4dfd), 22 (1f3a2e4) |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 451 of 501 tracks at its fullest cut (90%, over the 75% a strip may use), south strip 393 of 692, clock channel 244 of 248 vertical | run 22 (d761ae9) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`) | runs 21 (c6c9ab0), 22 (1f3a2e4) |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 451 of 501 tracks at its fullest cut (90%, over the 75% a strip may use), south strip 393 of 692, clock channel 244 of 248 vertical; run 23: central 450 of 501, clock channel 246 of 249 | runs 22 (d761ae9), 23 (d531fc1) |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`); the rows under that rail are cut in run 23's floorplan, not yet measured | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 (d761ae9 netlist) |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only bench,mutants` at f9e1126 |
