@@ -12,7 +12,7 @@ namespace eval channel_snap {
   variable rows
   variable row_ys {}
   variable row_height 0
-  # Moves made: {name distance_um from_x from_y to_x to_y}
+  # Moves made: {name distance_um from_x from_y to_x to_y saved_um}
   variable moves {}
   # Distances from a block edge of the candidate points beside it, in dbu
   variable margins {1000 4000 10000}
@@ -40,8 +40,8 @@ proc channel_snap::init {} {
   variable macros
   variable moves
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set below_top [expr {[[$tech findLayer $::max_routing_layer] getRoutingLevel] - 1}]
+  set top_layer [[ord::get_db_tech] findLayer $::max_routing_layer]
+  set below_top [expr {[$top_layer getRoutingLevel] - 1}]
   set old_cells [dict create]
   set seen [dict create]
   set blocks {}
@@ -65,7 +65,7 @@ proc channel_snap::init {} {
   if {![llength $blocks]} {
     error "channel_snap: [$block getName] has no hardened block"
   }
-  set direction [[[ord::get_db_tech] findLayer $::max_routing_layer] getDirection]
+  set direction [$top_layer getDirection]
   if {$direction ne "VERTICAL"} {
     error "channel_snap: the path model needs a vertical top layer over the blocks, and $::max_routing_layer is $direction"
   }
@@ -156,13 +156,24 @@ proc channel_snap::straight_cost {x y drivers loads} {
   return [expr {$driver_leg + $load_leg}]
 }
 
+# Whether the row stretch from x0 to x1 at row_y lies under a macro
+proc channel_snap::under_macro {x0 x1 row_y} {
+  variable macros
+  variable row_height
+  foreach box $macros {
+    lassign $box macro_x0 macro_y0 macro_x1 macro_y1
+    if {$x0 < $macro_x1 && $x1 > $macro_x0 && $row_y < $macro_y1 && $row_y + $row_height > $macro_y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Nearest row site for a cell of the given width whose lower-left corner would be at (x, y), within 8 rows and 2 um;
 # returns {x y orientation} or an empty list
 proc channel_snap::row_site {x y width} {
   variable rows
   variable row_ys
-  variable row_height
-  variable macros
   set index [lsearch -bisect -integer $row_ys $y]
   set best {}
   set best_distance -1
@@ -177,15 +188,7 @@ proc channel_snap::row_site {x y width} {
         continue
       }
       set site_x [expr {min(max($x, $span_x0), $span_x1 - $width)}]
-      set covered 0
-      foreach box $macros {
-        lassign $box macro_x0 macro_y0 macro_x1 macro_y1
-        if {$site_x < $macro_x1 && $site_x + $width > $macro_x0 && $row_y < $macro_y1 && $row_y + $row_height > $macro_y0} {
-          set covered 1
-          break
-        }
-      }
-      if {$covered} {
+      if {[under_macro $site_x [expr {$site_x + $width}] $row_y]} {
         continue
       }
       set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
@@ -271,7 +274,6 @@ proc channel_snap::count_bins {} {
   variable rows
   variable bin_size
   variable row_height
-  variable macros
   variable bin_rows
   variable bin_cells
   array unset bin_rows
@@ -282,15 +284,7 @@ proc channel_snap::count_bins {} {
       lassign $span span_x0 span_x1
       for {set x $span_x0} {$x < $span_x1} {set x [expr {($x / $bin_size + 1) * $bin_size}]} {
         set x_end [expr {min($span_x1, ($x / $bin_size + 1) * $bin_size)}]
-        set covered 0
-        foreach box $macros {
-          lassign $box macro_x0 macro_y0 macro_x1 macro_y1
-          if {$row_y < $macro_y1 && $row_y + $row_height > $macro_y0 && $x < $macro_x1 && $x_end > $macro_x0} {
-            set covered 1
-            break
-          }
-        }
-        if {!$covered} {
+        if {![under_macro $x $x_end $row_y]} {
           set key [bin_key $x $row_y]
           if {![info exists bin_rows($key)]} {
             set bin_rows($key) 0.0
@@ -355,10 +349,8 @@ proc channel_snap::place_new_cells {displacement} {
   set block [ord::get_db_block]
   count_bins
   set checked 0
-  set moved 0
   set stuck 0
   set targets [dict create]
-  set placed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_cells $name] || [dict exists $seen $name]} {
@@ -403,7 +395,6 @@ proc channel_snap::place_new_cells {displacement} {
       }
     }
     set sites {}
-    set best_cost -1
     foreach cx [lsort -integer -unique $xs] {
       foreach cy [lsort -integer -unique $ys] {
         set site [row_site [expr {$cx - $width / 2}] [expr {$cy - $height / 2}] $width]
@@ -421,9 +412,6 @@ proc channel_snap::place_new_cells {displacement} {
         }
         set site_cost [cost $site_centre_x $site_centre_y $drivers $loads]
         lappend sites [list $site $site_cost [expr {abs($site_x - $x) + abs($site_y - $y)}]]
-        if {$best_cost < 0 || $site_cost < $best_cost} {
-          set best_cost $site_cost
-        }
       }
     }
     if {![llength $sites]} {
@@ -452,10 +440,8 @@ proc channel_snap::place_new_cells {displacement} {
     $inst setOrient $orientation
     $inst setLocation $site_x $site_y
     dict set targets $name [list $site_x $site_y]
-    lappend placed $name
     lappend moves [list $name [expr {$best_move / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
       [expr {$site_x / 1000.0}] [expr {$site_y / 1000.0}] [expr {($here_cost - $chosen_cost) / 1000.0}]]
-    incr moved
   }
 
   # Fail on a new cell that found no free site on its path, which the legalizer would carry to the nearest row
@@ -487,8 +473,8 @@ proc channel_snap::place_new_cells {displacement} {
 
   # Fail on a new cell carried far from its site by the legalizer
   set carried 0
-  foreach name $placed {
-    lassign [dict get $targets $name] site_x site_y
+  dict for {name site} $targets {
+    lassign $site site_x site_y
     lassign [[$block findInst $name] getLocation] x y
     if {abs($x - $site_x) + abs($y - $site_y) > $max_carry} {
       incr carried
@@ -498,7 +484,7 @@ proc channel_snap::place_new_cells {displacement} {
   if {$carried} {
     error "channel_snap: the legalizer carried $carried new cells more than [expr {$max_carry / 1000.0}] um from their sites"
   }
-  puts "channel_snap: $checked new cells checked, $moved moved onto their paths, [llength $held] unchanged cells held"
+  puts "channel_snap: $checked new cells checked, [dict size $targets] moved onto their paths, [llength $held] unchanged cells held"
 }
 
 # Write the moves, longest first
