@@ -29,7 +29,7 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-# Route in the global route's guides, up to the level's top layer
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/route_drc.rpt -verbose 1 {*}$droute_args
+# Route in the global route's guides, from M2 and the clock from M4, up to the level's top layer
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 {*}$droute_args
 write_stage route
