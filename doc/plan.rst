@@ -1363,11 +1363,14 @@ half its distance from the cell, and a site whose 5.4 um bin is already 85%
 full is passed over, except beside the cell's own spot, where any room will
 do. The legalizer then runs with every cell that repair left
 unchanged locked, so that the clock tree and its sinks stay where the tree
-put them, and the top is routed globally once, after the last step. Repair
-on the global-route estimate is not used at the top, because every
-repair_timing inside an incremental route of the run-23 clock-tree database
-stopped with an edge usage of 65535 (GRT-0228 or GRT-0229). The detailed
-route follows the stage's guides in a stage of its own.
+put them. The top is then routed globally and repairs again on that
+estimate, in the same three steps. Each repair runs outside any incremental
+route, because every repair_timing inside one opened on the run-23
+clock-tree database stopped with an edge usage of 65535 (GRT-0228 or
+GRT-0229). An incremental route is opened only around the moves and the
+legalizer, and the cells of the first repair are held with the others. A
+full global route after that repair gave back most of its gain in run 23.
+The detailed route follows the stage's guides in a stage of its own.
 
 Orientations and pins
 ---------------------

@@ -48,11 +48,9 @@ if {![llength $blocks]} {
   check_placement
   global_route -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 } else {
-  # The top repairs on placement estimates and moves each new cell onto its net's path round the lanes before the
-  # legalizer sees it. Repair put its long-wire buffers on the straight line over the lanes, the legalizer moved 183
-  # of them by more than 20 um into the strips, and the routes to them missed setup by 401 ps (run 22). Repair on the
-  # global-route estimate is left out for now: inside an incremental route opened by global_route -start_incremental,
-  # every repair_timing on this database stopped with an edge usage of 65535 (GRT-0228, run 23).
+  # The top repairs first on placement estimates and moves each new cell onto its net's path round the lanes before
+  # the legalizer sees it. Repair put its long-wire buffers on the straight line over the lanes, the legalizer moved
+  # 183 of them by more than 20 um into the strips, and the routes to them missed setup by 401 ps (run 22).
   source $flow_dir/channel_snap.tcl
   estimate_parasitics -placement
   channel_snap::init
@@ -67,7 +65,35 @@ if {![llength $blocks]} {
   # after its tree (run 16)
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
   channel_snap::place_new_cells $legalize_displacement
-  global_route -congestion_report_file $build_dir/reports/congestion.rpt
+  global_route -congestion_report_file $build_dir/reports/congestion_placed.rpt
+  estimate_parasitics -global_routing
+  report_stage route_global_placed
+  channel_snap::report_displacement $build_dir/reports/channel_snap_placed.txt
+
+  # Then it repairs again on the global-route estimate. Each repair runs outside any incremental route, since inside
+  # one opened by global_route -start_incremental every repair_timing on this database stopped with an edge usage of
+  # 65535 (GRT-0228, 9 of 9 tries in run 23). An incremental route is opened only round the moves and the legalizer,
+  # as the stock flow does; a full route after the repair instead gave back most of its gain (-246.4 against -216.5
+  # ps, run 23). The cells of the first repair count as old from here, so that the legalizer holds them.
+  channel_snap::init
+  foreach step {design setup hold} {
+    switch $step {
+      design {
+        repair_design -max_wire_length $max_wire_length
+      }
+      setup {
+        repair_timing -setup -setup_margin $setup_margin
+      }
+      hold {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+      }
+    }
+    global_route -start_incremental
+    channel_snap::place_new_cells $legalize_displacement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$step.rpt
+    estimate_parasitics -global_routing
+    report_stage route_global_$step
+  }
   check_placement
   channel_snap::report_displacement $build_dir/reports/channel_snap.txt
 }

@@ -81,8 +81,8 @@ self-tests.
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
 `-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`.
 The `groute` stage repairs timing and routes globally: the lane repairs on the estimate of a first global
-route, and the top repairs on placement estimates with each new cell moved onto its path round the lanes
-by `flow/channel_snap.tcl` before the legalizer, and is then routed once. `route` routes in detail in the
+route, and the top repairs on placement estimates and then again on a global route, with each new cell
+moved onto its path round the lanes by `flow/channel_snap.tcl` before the legalizer. `route` routes in detail in the
 global route's guides. A level's route settings, where it has any, are in `flow/LEVEL.route.tcl` (the top
 repairs and routes globally on 4 threads, routes in detail on 12 and ends its detailed route with pass 8).
 A stage runs
