@@ -249,3 +249,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - not routed in detail
      - 5,866 (top's own cells)
+   * - 24
+     - rohcd
+     - 3004379
+     - global route with a second repair on its estimate; detailed route stopped after its first pass
+     - -115.8 (global-route estimate)
+     - -4,229.8
+     - +0.2 (estimate)
+     - 0
+     - not routed; 20,713 violations after the first pass
+     - 6,183 (top's own cells)

@@ -23,10 +23,10 @@ setup margin at SS. The top is now routed to GDS by `make` as well (run 22), wit
 left, and its first full `signoff` run passes LVS, DRC, crossings, equivalence, gate-level simulation
 and power. It stays open on timing (-401.3 ps of setup at SS, -181.8 ps of hold), clock skew and slew,
 electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Run 23
-mends the floorplan behind the marker and the drop and repairs the top before its global route, whose
-estimate now reads -279.1 ps of setup; the top has not been routed in detail or signed off since, so
-neither fix is measured yet. Every miss stands in `signoff/pending` with its figure, and runs 22 and 23
-give the causes found so far.
+mends the floorplan behind the marker and the drop, and run 24 repairs the top a second time on its own
+global route, whose estimate now reads -115.8 ps of setup and +0.2 ps of hold. The top has not been
+routed to the end or signed off since run 22, so neither floorplan fix is measured yet. Every miss
+stands in `signoff/pending` with its figure, and runs 22 to 24 give the causes found so far.
 
 ## Targets and results
 
@@ -37,8 +37,8 @@ give the causes found so far.
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -279.1 ps (TNS -10.4 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 23 (d531fc1) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: -55.9 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -115.8 ps (TNS -4.2 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 24 (3004379) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: +0.2 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 24 (3004379) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
