@@ -88,6 +88,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=ir_row",
       "+test=latency",
       "+test=order",
       "+test=core_reset",

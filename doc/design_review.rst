@@ -507,6 +507,177 @@ still repaired on the global-route estimate.
        routes of the run-23 clock-tree database.
      - run 23
 
+Review of the ingress timing change
+===================================
+
+The ingress no longer lets a lane's ``comp_ready`` into its clock-gate
+enables, the feedback builder's empty flag is registered, and the CID shift's
+byte selects are copied in the payload staging. That change was reviewed in
+the same way. Its first form freed the header register on a registered copy
+of ``comp_ready``, and the fix of DR47 replaced that register by two header
+slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR47
+     - Back-to-back IR or IR-DYN packets of 33 to 64 bytes ran at one every
+       3 cycles, not one every 2. An IR's second transfer goes to the lane
+       that took its first transfer in the cycle before, so the registered
+       ready of that lane was 0, the header register did not count as free,
+       and the next packet's first half waited a cycle. Every context meets
+       this after a core reset or BIST, where it starts with an IR.
+     - high
+     - Two header slots, loaded in turn, drive the header bus. A slot takes
+       a header only if it was empty at the last edge, so no lane output
+       enters the ingress's enables, and the two slots carry one transfer a
+       cycle. The lane is unchanged.
+     - top ``workload``, its IR burst: 2.984 cycles a packet before the
+       fix, 2.000 after
+   * - DR48
+     - Held was defined as ``in_tready`` low, no line in use and an empty
+       feedback builder. That left out the egress and contradicted the rule
+       that a start is refused while the egress waits for ``out_tready``.
+     - medium
+     - Held is defined once, as the hold with the whole data path and the
+       feedback builder empty, from flags registered in the cycle before,
+       with its rise two cycles after the later of the last output beat and
+       the last ``fb_*`` record.
+     - top ``bist``, with only the last output beat held back and with only
+       feedback records held back
+   * - DR49
+     - The list of transfers that freed the header register one cycle late
+       missed a header loaded in the cycle after its lane's queue reached
+       its limit and transferred in its first valid cycle.
+     - low
+     - The late free is gone with the two header slots. The specification
+       gives one rule, that a slot takes a header only if it was empty at
+       the last edge.
+     - top ``workload``, ``order`` and ``random``
+   * - DR50
+     - The interface description closed ``in_tready`` when all 256 payload
+       lines are in use, but the ingress sees a freed line two cycles late.
+     - low
+     - The rule reads the ingress's own count of lines in use reaching 256,
+       and says that the count sees a freed line two cycles late.
+     - top ``order``, its two cases that fill every payload line
+
+The two header slots were not reviewed again after the fix.
+
+A second review of the changed plan worked its cases through the held flag,
+the causes of ``in_tready`` = 0 and the egress rate on one row. The top's
+global route of run 24 added one timing path to the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR51
+     - The rise of held counted only the last ``out_*`` beat and the last
+       ``fb_*`` record. A last packet that the lane rejects leaves no port
+       event. With the last output beat in cycle 736 and the last record in
+       cycle 687, held was due from 738, but a rejected packet accepted in
+       cycle 740 under a hold set in 741 is discarded in 755, and held reads
+       1 from 758. A packet dropped at the ingress and a hold written into
+       an empty block had no term either.
+     - medium
+     - The interface description gives the rise as the latest of five
+       terms: the hold taking effect, the last input beat, the last output
+       beat, the last feedback record and the count in ``dropped`` of a
+       packet that a lane dropped last.
+     - top ``bist``, with a rejected packet last behind a delivered one that
+       the closed egress holds back. The ingress term is checked with the
+       others but no packet dropped at the ingress comes last.
+   * - DR52
+     - The causes of ``in_tready`` = 0 were wrong both ways. One IR fills
+       both header slots, so ``in_tready`` fell with one header waiting,
+       and with both slots full it stayed 1 through a long packet's beats.
+       It also falls only three beats after a stall begins, and the rule for
+       lines in use depended on when the egress frees a line, which was not
+       stated.
+     - low
+     - The interface description gives the causes as stalls of the ingress,
+       says which beats need a header slot, when ``in_tready`` follows a
+       stall and when the egress frees a packet's lines.
+     - no bench check of the exact cycles. The review's slot cases are not
+       in the bench.
+   * - DR53
+     - 64-byte IR packets on lanes 0 and 2, which share one egress row, left
+       at one every 2.5 cycles. The RTP IR's rebuilt header is shorter than
+       its compressed header, so the egress skips one line first, and it can
+       do so only once the row register holds the record, which is released
+       a cycle after the record before it issues. Across two rows the other
+       row fills that cycle.
+     - medium
+     - Open (specification, open point O3): the row bus is to pass the next
+       record's skip ahead of the row register, and the egress to read a
+       line also when its line chain is full but pops a line.
+     - top ``ir_row``: 2.497 cycles a packet, failing
+   * - DR54
+     - On the run-24 global route, ``fb_ready`` (680 ps input delay) reached
+       the 16-bit ``fb_records`` counter through the feedback builder's
+       record pulse and a ripple of nine OR3 cells, at -111 ps.
+     - medium
+     - The top node registers every count pulse before its counter, so a
+       top counter advances a cycle later. The interface description states
+       the delay for ``fb_records``.
+     - top ``registers``, whose counter reads during traffic bound each top
+       counter by the port events before and after the read. The route has
+       not been rerun.
+   * - DR55
+     - The second half of an IR or IR-DYN with a body over 32 bytes is a
+       header transfer too and goes into the other slot, so it stalls the
+       ingress while that slot is busy. The interface said that only a first
+       half needs a slot, and that every IR takes both slots. Ten one-beat
+       UO-0 packets for lane 0, a 200-byte IR for lane 1 and a UO-0 for
+       lane 2 keep ``in_tready`` at 0 for three cycles while the IR's fifth
+       beat waits.
+     - medium
+     - The interface description says which halves are header transfers,
+       that an IR or IR-DYN with a body of 32 bytes or less uses one slot,
+       and gives the case. The specification loads the two halves in
+       consecutive cycles only with the beats back to back and the other
+       slot empty.
+     - top ``workload``, its last part (``ir_slot``), which plays the case
+       and requires the 3 cycles. Back to back 64-byte IR packets at full
+       rate stay covered by the part before it (``ir_burst``).
+   * - DR56
+     - The ingress sees a freed line three cycles after the egress frees
+       it (line base, its copy in the ingress, the count), not two. A
+       discard in cycle 735 brought the count of lines in use to 0 in cycle
+       738, and held rose in 739.
+     - low
+     - The interface description and the specification give three cycles.
+       The held terms already assumed three.
+     - no bench check of the cycle. The review's probe of the held rise
+       shows it.
+   * - DR57
+     - Only ``fb_records`` had its delay from the ports stated. The ingress
+       counters count a beat when the ingress takes it out of its input
+       registers, so a first beat accepted on ``in_*`` after a stall begins
+       is missing from ``rx_packets`` until the stall ends, against a
+       definition of every first beat accepted. ``tx_packets`` counts from
+       the third cycle after the last ``out_*`` transfer.
+     - low
+     - The interface description gives every top counter's event and delay
+       in a table and defines the ingress counters by the beat that the
+       ingress takes. The ingress counted at that point before the header
+       slots were added, so the lag behind ``in_*`` is not new, and the
+       registered count pulses of DR54 add one cycle.
+     - top ``registers`` bounds the counters between reads only. No bench
+       check of the exact delays.
+
 Protocol models
 ===============
 

@@ -217,16 +217,35 @@ starts a new packet, the same rule as after a core reset. The rebuilt
 header's length fields come from ``in_tuser`` in both cases
 (``comp_packet_len`` = ``in_tuser`` - CID length, modulo 2^16).
 
-``in_tready`` is 0 in any of these cases:
+``in_tready`` is 1 unless the ingress stalls or is closed. A stall stops the
+ingress from taking beats out of its input registers, and ``in_tready`` falls
+once its held-beat register, beat register and skid register are full, so up
+to three beats can be accepted after the stall begins. It rises again in the
+cycle after the ingress takes a beat again. The ingress stalls when:
 
-- a header waits for a lane that does not accept it,
-- two low halves of the payload come in a row in a read slot (one cycle),
-- all 256 payload lines are in use,
-- 62 or more of the 64 tag entries are in use,
-- the order FIFO of the header's row holds 14 of its 16 entries,
-- the hold bit has closed the ingress, from the cycle after the beat that
-  ends a packet (its ``in_tlast`` or its 128th beat),
-- BIST runs, or the core is in reset.
+- a half that carries a header transfer finds no free header slot. The
+  ingress holds the headers for the lanes in two slots, which it loads in
+  turn. Every packet's first half is a header transfer. An IR or IR-DYN whose
+  body is longer than 32 bytes also sends its second half as a transfer,
+  which must go into the other slot, so it waits while that slot holds an
+  earlier header. An IR or IR-DYN with a body of 32 bytes or less sends one
+  transfer, like any other packet. A slot is free again in the cycle after
+  its lane accepts the transfer. The third and later halves of a packet need
+  no slot. For example, after ten one-beat UO-0 packets for lane 0, a 200-byte
+  IR for lane 1 and a UO-0 for lane 2 arriving back to back, the IR's second
+  half waits for the lane 0 header ahead of it, and ``in_tready`` is 0 for
+  three cycles while the IR's fifth beat waits on ``in_*``.
+- two low halves of the payload come in a row in a read slot (one cycle).
+- the ingress's count of payload lines in use reaches 256. A packet holds
+  one line for every 64 bytes of its body, rounded up. The egress frees a
+  packet's lines when it issues the packet's last beat towards ``out_*`` or
+  discards the packet, and the count sees them free three cycles later.
+- 62 or more of the 64 tag entries are in use.
+- the order FIFO of the header's row holds 14 of its 16 entries.
+
+The ingress is closed, with ``in_tready`` at 0, while the hold bit is set, from
+the cycle after the beat that ends a packet (its ``in_tlast`` or its 128th
+beat), while BIST runs and while the core is in reset.
 
 Egress
 ======
@@ -360,10 +379,46 @@ value.
 
 Counters count up and wrap. A lane's counter events are registered one cycle
 after the header's cycle 4 (specification, section Lane pipeline). A 32-bit
-counter is read low half first. Reading
-the low half captures the high half into a shadow register of that counter,
-and a read of the high half returns the shadow, which is 0 after a core reset.
-You read the two halves without another read of the same counter between them.
+counter is read low half first. Reading the low half captures the high half
+into a shadow register of that counter, and a read of the high half returns
+the shadow, which is 0 after a core reset. You read the two halves without
+another read of the same counter between them.
+
+The top's counters lag their events as given below. A read made in the cycle
+given, or later, includes the event. The ingress counters count a beat when
+the ingress takes it out of its input registers, not when it is accepted on
+``in_*``. Without a stall the ingress takes a beat in the cycle after its
+acceptance, so the beat is included from the fourth cycle after it was
+accepted. A beat accepted after a stall begins waits in the input registers
+(section Ingress) and is counted only after the stall ends, so a first beat
+can be on ``in_*`` and missing from ``rx_packets`` for as long as the stall
+lasts.
+
+.. list-table:: Top counter timing
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Counter
+     - Event
+     - Included from
+   * - ``rx_packets``
+     - the ingress takes a first beat
+     - the third cycle after the event
+   * - ``rx_discard``
+     - the ingress takes a beat with ``in_tuser`` = 0 between packets
+     - the third cycle after the event
+   * - ``rx_too_long``, ``rx_bad_cid``
+     - the ingress takes the first beat of a packet that it drops
+     - the third cycle after the event
+   * - ``tx_packets``
+     - a beat with ``out_tlast`` is transferred on ``out_*``
+     - the third cycle after the transfer
+   * - ``dropped``
+     - the egress discards a packet that a lane dropped
+     - the third cycle after the discard
+   * - ``fb_records``
+     - a record is transferred on ``fb_*``
+     - the second cycle after the transfer
 
 Top registers (node 0)
 ----------------------
@@ -393,16 +448,15 @@ Top registers (node 0)
      - ``status``
      - RO
      - 0x0000
-     - bit 0 held (registered, ``in_tready`` closed and no payload line in
-       use), bit 1 BIST running, bit 2 BIST done, bit 3 BIST refused, bits
-       6:4 pass of payload SRAM 0, payload SRAM 1 and tag FIFO, bits 10:8
-       fail of the same
+     - bit 0 held (section Memory BIST), bit 1 BIST running, bit 2 BIST
+       done, bit 3 BIST refused, bits 6:4 pass of payload SRAM 0, payload
+       SRAM 1 and tag FIFO, bits 10:8 fail of the same
    * - 0x10, 0x11
      - ``rx_packets``
      - RO
      - 0
-     - 32-bit, low and high: every first beat accepted, including packets
-       dropped at the ingress
+     - 32-bit, low and high: every first beat that the ingress takes from
+       its input registers, including packets dropped at the ingress
    * - 0x12, 0x13
      - ``tx_packets``
      - RO
@@ -412,8 +466,8 @@ Top registers (node 0)
      - ``rx_discard``
      - RO
      - 0
-     - 16-bit: beats with ``in_tuser`` = 0 discarded between packets,
-       including those past a cut at 4,096 bytes
+     - 16-bit: beats with ``in_tuser`` = 0 that the ingress takes and
+       discards between packets, including those past a cut at 4,096 bytes
    * - 0x15
      - ``rx_too_long``
      - RO
@@ -533,10 +587,28 @@ BIST tests all 15 SRAMs. You start it from the ring in three steps.
 1. Write 0x0001 to top ``control`` to set the hold. The ingress takes the rest
    of the packet in progress and closes ``in_tready`` in the cycle after its
    last beat.
-2. Read top ``status`` until bit 0 (held) is 1, which needs every packet to
-   have left the block, the last output beat and the last feedback record
-   included.
+2. Read top ``status`` until bit 0 (held) is 1. Held is 1 once the hold has
+   closed ``in_tready`` and every packet has left the block, the last output
+   beat and the last feedback record included. The rise is given below.
 3. Write 0x0003 to top ``control``, which keeps the hold and requests BIST.
+
+Held reads 1 from the latest of these cycles:
+
+- the second cycle after the hold takes effect, which is the third cycle
+  after the write's frame passes the top node,
+- the third cycle after the last beat accepted on ``in_*``,
+- the second cycle after the last beat transferred on ``out_*``,
+- the second cycle after the last record transferred on ``fb_*``,
+- the cycle after ``dropped`` first includes the last packet that a lane
+  dropped.
+
+The third term ends the wait for a packet dropped at the ingress (counted in
+``rx_too_long`` or ``rx_bad_cid``). The last term covers a packet that a lane
+drops, which leaves no event at the ports. The egress discards such a packet
+in arrival order, once every packet ahead of it has issued its last beat, and
+``dropped`` counts it from the third cycle after the discard. Held can
+therefore rise three or more cycles after the last beat on ``out_*``, or long
+after the dropped packet's last beat on ``in_*``.
 
 The start is accepted only if bit 0 is written 1 together with bit 1, status
 bit 0 is already 1 and no BIST is running. Otherwise status bit 3 (refused)

@@ -826,18 +826,27 @@ head packet is still arriving. Such a packet may send a beat only when both
 lines under the beat are complete and the beat is not its last, so a long
 packet's beats leave while it still arrives.
 
-The ingress closes ``in_tready`` for any of these causes:
+The ingress stops taking beats from its held-beat, beat and skid registers
+for any of these causes, and ``in_tready`` falls once those registers are
+full, up to three beats after the stall begins:
 
-- a header waits for its lane,
+- a half that carries a header transfer finds the slot due for loading
+  still full (every first half carries one, and so does the second half of
+  an IR or IR-DYN whose body is longer than 32 bytes, while later halves
+  need no slot),
 - two low halves come in a row in a read slot (one cycle),
-- 256 lines are in use,
+- the ingress's own count of lines in use reaches 256,
 - 62 or more tag entries are in use,
 - the order FIFO of the header's row holds 14 of its 16 entries.
 
-A packet of at most 4,096 bytes needs at most 64 lines.
-The oldest packet in the block can always be finished, because its header
-comes from a lane and a row that have no older packet, so the buffer cannot
-deadlock.
+The egress frees a packet's lines when it issues the packet's last beat or
+discards the packet. The ingress counts the lines in use from registered
+values only, through the egress's line base register, the ingress's copy of
+it and the registered count, so it sees a freed line three cycles after the
+egress frees it. The lag only keeps the line out of use for longer. A packet
+of at most 4,096 bytes needs at most 64 lines. The oldest packet in the block can always be
+finished, because its header comes from a lane and a row that have no older
+packet, so the buffer cannot deadlock.
 
 Row buses and order FIFOs
 =========================
@@ -885,6 +894,7 @@ slots round robin, starting after the lane granted last (lane 0 first after
 reset), converts the granted request into a 64-bit record with the CID
 ({context, lane}) and the lane number, and holds it on ``fb_data`` until
 ``fb_ready``. While BIST runs it loads no new record. No request is dropped.
+Its empty flag, which the held flag of the top node needs, is registered.
 A full builder slot keeps the lane's ``feedback_ready`` low, a full queue
 stops the lane from starting headers, and a lane that stops fills its input
 queue and in turn stops the ingress.
@@ -933,25 +943,51 @@ Every configuration register and counter is a ``clk`` register, so a counter
 sees every event at full rate and a ring reset touches no core state. A read
 returns the value that the register held when the frame passed its node.
 
+The top node registers every count pulse before it reaches its counter, so a
+top counter advances two cycles after its pulse instead of one. This keeps the
+``fb_ready`` input, which arrives 680 ps into the cycle, off the counters'
+carry chains. The ``fb_records`` and ``tx_packets`` pulses come from the port
+transfer, the first combinationally and the second through a register, so
+these counters include a transfer from the second and the third cycle after
+it. The ingress registers its pulses when it takes a beat out of its input
+registers, and ``rx_packets``, ``rx_discard``, ``rx_too_long`` and
+``rx_bad_cid`` include the beat from the third cycle after that. Measured from
+``in_*``, these counters lag by one more cycle when the ingress does not stall,
+and a beat accepted after a stall begins is counted only once the stall has
+ended. The ingress counted at the same point before the header slots were
+added, so that lag is not new, and the registered pulses add only their own
+cycle. The interface description gives the delays as a table (section
+Register ring).
+
 Memory BIST
 ===========
 
-A BIST start is accepted only while the hold bit of the top's control register
-has closed ``in_tready`` at a packet boundary and the whole data path is
-empty: ingress stages, header bus, payload staging and buffer (no line in
-use), tag FIFO, order FIFOs, row registers, egress (the last
-output beat accepted), the feedback builder with every lane's feedback port
-idle, and every lane idle, which the top knows from having no tag outstanding.
-Otherwise the start is refused, the refused bit is set and nothing else
-changes. The hold bit is set from bit 0 of every control write, so a start
-is accepted only if bit 0 is written 1 together with bit 1, status bit 0
-(held) is already 1 and no test runs. Held is a registered flag that needs
-``in_tready`` low and no line in use. The hold closes ``in_tready`` in the cycle
-after the beat that ends a packet (its ``in_tlast`` or its 128th beat). The
-refused bit stays set until the next accepted start or a core reset. A
-lane's divider can still run when the last packet has left, but a BIST start
-stops every division and the BIST mux blocks functional SRAM writes, so a
-running division cannot change the result.
+Status bit 0 (held) is 1 while the hold bit of the top's control register has
+closed ``in_tready`` at a packet boundary and the whole data path is empty:
+ingress stages, header slots, payload staging and buffer (no line in use), tag
+FIFO, order FIFOs, row registers, egress (the last output beat accepted), the
+feedback builder with every lane's feedback port idle, and every lane idle,
+which the top knows from having no tag outstanding. A BIST start is accepted
+only if bit 0 is written 1 together with bit 1, held is already 1 and no test
+runs. Otherwise the start is refused, the refused bit is set and nothing else
+changes. The hold bit is set from bit 0 of every control write. The hold
+closes ``in_tready`` in the cycle after the beat that ends a packet (its
+``in_tlast`` or its 128th beat). The refused bit stays set until the next
+accepted start or a core reset.
+
+Held is the hold bit ANDed with two flags registered in the cycle before, one
+for the data path and one for the feedback builder, so that no lane output
+reaches the status read or the start in the cycle in which it arrives. That is
+safe, because with ``in_tready`` closed and no packet left in the block no
+lane can present a new feedback request, so neither part can fill again once
+both read empty. The two registered flags put the rise of held two cycles
+after the last output beat or feedback record and three cycles after the last
+input beat. A packet that a lane drops last shows at no port, and held rises
+four cycles after the egress discards it, which is the cycle after ``dropped``
+counts it (interface description, section Memory BIST). A lane's divider can
+still run when the last packet has left, but a BIST start stops every division
+and the BIST mux blocks functional SRAM writes, so a running division cannot
+change the result.
 
 When the start is accepted, the top node starts its own engine and forwards
 the start to the lanes as a write to node 7, register 0x01, bit 1, marked with
@@ -1677,6 +1713,28 @@ In a repair storm with the default ``NUM_DECODERS`` = 2, every header takes
 a second pass, so a lane starts one header every 8 cycles, and the four lanes
 together still carry one 64-byte packet every 2 cycles.
 
+A lane's ``comp_ready`` leaves the lane about 470 ps after the clock reaches
+the lane's pin at SS (run 23), so the ingress keeps it out of its clock-gate
+enables and out of the decision to send a half. The header bus is therefore
+driven from two header slots, which are loaded in turn, and the bus shows the
+older one. A slot takes a header only if it was empty at the last clock edge,
+so a slot that a transfer empties can be loaded again in the next cycle.
+Because each slot is loaded at most every other cycle, the two together carry
+one transfer a cycle while the lanes accept. An IR or IR-DYN whose body is
+longer than 32 bytes sends its first two halves as two transfers, which go
+into the two slots in turn. They are loaded in consecutive cycles only when
+the IR's second beat directly follows its first and the other slot is empty.
+Otherwise the second half waits in the held-beat register, and the ingress
+stalls until the lane of the header in the other slot accepts it. While the
+lanes accept every transfer at once, the next packet's header goes into the
+first slot, which the IR's first transfer emptied, so back to back 64-byte IR
+and IR-DYN packets are accepted at one every 2 cycles, like any other 64-byte
+packets. An IR or IR-DYN with a body of 32 bytes or less sends one transfer
+and uses one slot. In the top, ``comp_ready`` reaches
+only the flops that hold the slots' state and ``comp_valid``. The slot mux
+adds one cell in front of the header bus, within the top's 950 ps of the lane
+port path.
+
 .. list-table:: First ingress beat to first egress beat
    :header-rows: 1
    :widths: 52 24 24
@@ -1748,6 +1806,28 @@ Limits and open points
      - ``NUM_DECODERS`` = 3 and 4 (H3) are exercised only by the model. The
        signoff benches cannot override parameters, and the repository has no
        run of the lane RTL at those values.
+   * - O3
+     - 64-byte IR packets on two lanes of one egress row (lanes 0 and 2, or
+       1 and 3) leave at one every 2.5 cycles, against one every 2 (top
+       bench, run ``ir_row``). A row register holds one rebuilt record and
+       is released in the cycle after the record's first beat issues, so the
+       row's next record can issue 2 cycles after the one before. An RTP
+       IR's rebuilt header (40 bytes) is shorter than its compressed header
+       (41 bytes), so the egress first skips a line, and it can do so only
+       once the record is in the row register, which costs a third cycle.
+       Across two rows the other row's record fills that cycle. The fix has
+       two parts. The row bus registers, with the record in its mux
+       register, a flag for a delivered header that is not longer than its
+       stripped bytes, so that the egress can skip the line while the record
+       before still waits for its release. The egress then also reads a line
+       in a read slot when its line chain is full but pops a line in that
+       cycle, because two pops can come in consecutive cycles. With both
+       parts the stream runs at one packet every 2 cycles in simulation on
+       one row and on two, and every top bench run passes. The second part
+       puts the issue decision in front of the payload SRAMs' read enable.
+       On the synthesized top, with ideal clocks and no wires, the worst
+       path to that pin grows from 538 ps (12 cells) to 908 ps (19 cells),
+       so the fix waits for a placed timing run.
 
 Size summary
 ============

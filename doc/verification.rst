@@ -151,8 +151,23 @@ block, the downlink compressor and the ring controller, each on its own clock.
        repair storm, with ``out_tready`` and ``fb_ready`` held high. The run
        measures the sustained packet interval and the largest latency from a
        packet's first ingress beat to its first egress beat. This is the
-       top's power workload.
-     - ``packet_interval_cycles``, ``latency_cycles``
+       top's power workload. After a core reset the run then sends 64-byte
+       IR and IR-DYN packets back to back over all four lanes, each header
+       in two transfers, and requires one packet every 2 cycles on average
+       over the 128 packets. After another core reset it sends ten one-beat
+       UO-0 packets for lane 0, a 200-byte IR for lane 1 and a UO-0 for
+       lane 2 back to back, and requires ``in_tready`` to be 0 for exactly
+       3 cycles while the IR's fifth beat waits, because the IR's second
+       half waits for the header slot that a lane 0 header holds.
+     - ``packet_interval_cycles``, ``latency_cycles``,
+       ``ir_packet_interval_cycles``, ``ir_slot_fifth_beat_wait_cycles``
+   * - ``ir_row``
+     - 200 64-byte IR packets back to back on lanes 0 and 2, whose rebuilt
+       headers share one egress row, half of them in the RTP profile. The
+       run requires one packet every 2 cycles at the output, measured
+       between the first beats of the 17th and the 184th packet. It fails
+       at present (specification, open point O3).
+     - ``ir_row_interval_cycles``
    * - ``latency``
      - Packets of 64, 256 and 1,500 bytes without contention, each within 24
        cycles, and packets whose ``in_tlast`` comes before and after the
@@ -186,7 +201,16 @@ block, the downlink compressor and the ring controller, each on its own clock.
    * - ``bist``
      - A start refused in mid-traffic and with a long packet partly sent, a
        start accepted after the hold and the drain, all 15 SRAMs passing, and
-       the first packets after BIST.
+       the first packets after BIST. The feedback records of the first of
+       them are held back by ``fb_ready`` until the packets have left, and
+       later the last output beat of the others alone is held back by
+       ``out_tready``. In both cases held must read 0 and a start must be
+       refused. After each release held must rise, and no status read may
+       contradict the rise that the interface description gives. Last, a
+       delivered packet and one that its lane rejects come in while the
+       egress is closed. Reads of ``dropped`` and status then alternate, and
+       held must not read 1 before ``dropped`` has counted the rejected
+       packet, nor 0 after it.
      -
    * - ``bist_fault``
      - BIST with one read bit stuck at 1 in one word of the payload SRAM

@@ -311,6 +311,46 @@ def workload(block):
     return scenario
 
 
+def ir_burst(block):
+    """Back-to-back 64-byte IR, then IR-DYN packets, every lane in turn.
+
+    Each of them takes two header transfers, the first packets after a reset or BIST.
+    """
+    scenario = Scenario("ir_burst", block, 31)
+    flows = lane_flows(range(4), 16, udp_every=2)
+    set_up(scenario, flows, flags=STEADY)
+    for flow in flows:
+        step(scenario, flow)
+        scenario.send(sized(scenario, flow.ir_dyn, 64).data, STEADY, expect={"drop": ""})
+    return scenario
+
+
+def ir_row(block):
+    """Back-to-back 64-byte IR packets on lanes 0 and 2, which share one row of the egress."""
+    scenario = Scenario("ir_row", block, 32)
+    flows = lane_flows((0, 2), 100, udp_every=2)
+    set_up(scenario, flows, flags=STEADY)
+    return scenario
+
+
+def ir_slot(block):
+    """Ten one-beat UO-0 packets for lane 0, a 200-byte IR for lane 1 and a UO-0 for lane 2, back to back.
+
+    The IR's second half is a header transfer and waits for the slot that a lane 0 header holds.
+    """
+    scenario = Scenario("ir_slot", block, 33)
+    busy = [rtp_flow(4 * context) for context in range(1, 11)]
+    long_ir = rtp_flow(5)
+    after = rtp_flow(6)
+    set_up(scenario, busy + [long_ir, after])
+    for index, flow in enumerate(busy):
+        normal(scenario, flow, "UO-0", 20, ISOLATE if index == 0 else 0, expect={"drop": ""})
+    step(scenario, long_ir)
+    scenario.send(sized(scenario, long_ir.ir, 200).data, MARK, expect={"drop": ""})
+    normal(scenario, after, "UO-0", 20, expect={"drop": ""})
+    return scenario
+
+
 def latency(block):
     scenario = Scenario("latency", block, 12)
     flows = [rtp_flow(4 + lane) for lane in range(4)] + [udp_flow(8 + lane) for lane in range(4)]
@@ -506,8 +546,16 @@ def bist_post(block, flows):
     step(scenario, flows[1])
     scenario.send(sized(scenario, flows[1].ir_dyn, 64).data, expect={"feedback": STATIC_NACK, "drop": "failed"})
     set_up(scenario, flows[:4], total=80)
+    # The bench stops the ingress before the fifth UO-0, so that the feedback records and then the
+    # last output beat can each be the last thing in the block
     for index in range(8):
-        normal(scenario, flows[index % 4], "UO-0", 64 + 50 * index, expect={"drop": "", "candidate": 0})
+        normal(scenario, flows[index % 4], "UO-0", 64 + 50 * index, ISOLATE * (index == 4),
+               expect={"drop": "", "candidate": 0})
+
+    # The bench lets a delivered packet and one that the lane rejects in last, so that the discard,
+    # which shows at no port, is the last event in the block
+    normal(scenario, flows[0], "UO-0", 500, ISOLATE, expect={"drop": "", "candidate": 0})
+    scenario.send(sized(scenario, lambda p: flows[1].ir(p, protocol=6), 90).data, expect={"drop": "rejected"})
     return scenario
 
 
@@ -721,6 +769,9 @@ def main():
     # One block model per bench run, reset or tested where the run does it
     scenarios = []
     scenarios.append(workload(Block()).close())
+    scenarios.append(ir_burst(Block()).close())
+    scenarios.append(ir_row(Block()).close())
+    scenarios.append(ir_slot(Block()).close())
     scenarios.append(latency(Block()).close())
     scenarios.append(order(Block()).close())
     scenarios.append(fill(Block()).close())

@@ -23,6 +23,12 @@ module rohcd_tb;
   localparam int RING_ANSWER_CYCLES = 24;
   localparam int BIST_CYCLES = 2562;
 
+  // Held reads 1 from the second cycle after the last output beat and the last feedback record,
+  // the third after the last input beat, and the cycle after dropped counts a packet that a lane
+  // dropped last
+  localparam int HELD_RISE_CYCLES = 2;
+  localparam int HELD_INPUT_CYCLES = 3;
+
   // Ring frame fields
   localparam logic [1:0] OP_PASS = 2'b00;
   localparam logic [1:0] OP_READ = 2'b01;
@@ -37,6 +43,7 @@ module rohcd_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_RX_PACKETS = 8'h10;
   localparam logic [7:0] REG_RX_DISCARD = 8'h14;
+  localparam logic [7:0] REG_DROPPED = 8'h17;
   localparam logic [15:0] TOP_ID = 16'h52C0;
   localparam logic [15:0] LANE_ID = 16'h52C1;
   localparam logic [15:0] CONTROL_HOLD = 16'h0001;
@@ -104,6 +111,9 @@ module rohcd_tb;
   int     frames_normal;
   int     frames_refused;
   int     frames_lost;
+  longint last_out_cycle;
+  longint last_fb_cycle;
+  longint last_in_cycle;
 
   rohcd dut (
     .clk            (clk),
@@ -237,7 +247,23 @@ module rohcd_tb;
     frames_normal = 0;
     frames_refused = 0;
     frames_lost = 0;
+    last_out_cycle = 0;
+    last_fb_cycle = 0;
+    last_in_cycle = 0;
     errors = 0;
+  end
+
+  // Note the cycles of the last input beat, output beat and feedback record
+  always @(posedge clk) begin
+    if (in_tvalid && in_tready) begin
+      last_in_cycle = cycle;
+    end
+    if (out_tvalid && out_tready) begin
+      last_out_cycle = cycle;
+    end
+    if (fb_valid && fb_ready) begin
+      last_fb_cycle = cycle;
+    end
   end
 
   always @(posedge clk) begin
@@ -517,6 +543,23 @@ module rohcd_tb;
     wait_quiet(24, timeout);
   endtask
 
+  // Wait until every packet before the given one is in and all but the given number of its
+  // output beats are out
+  task automatic wait_packets_out(input int packet, input int beats_left, input int timeout);
+    int ingress_position;
+    int egress_position;
+    ingress_position = packet < u_ingress.packets ? u_ingress.first_position[packet] : u_ingress.count;
+    egress_position = u_egress.position_of(packet) - beats_left;
+    for (int i = 0; i < timeout; i++) begin
+      @(posedge clk);
+      if (u_ingress.position >= ingress_position && u_egress.position >= egress_position) begin
+        return;
+      end
+    end
+    fail($sformatf("packets not out: ingress beat %0d of %0d, egress beat %0d of %0d", u_ingress.position,
+                   ingress_position, u_egress.position, egress_position));
+  endtask
+
   task automatic scenario_finish(input string scenario, input int timeout);
     int packet;
     int waited;
@@ -648,6 +691,116 @@ module rohcd_tb;
       fail($sformatf("latency %0d cycles, the limit is %0d", latency, LATENCY_LIMIT));
     end
     check_counts("workload", 0, COUNTS_ALL);
+    run_ir_burst();
+    run_ir_slot();
+  endtask
+
+  // Two-transfer headers back to back after a reset, as every context starts with an IR
+  task automatic run_ir_burst();
+    longint starts [$];
+    real interval;
+    power_on_reset();
+    $display("[%0d] ir_burst: 64-byte IR, then IR-DYN packets back to back, every lane in turn", cycle);
+    play("ir_burst", 20000);
+
+    for (int k = 0; k < u_ingress.packets; k++) begin
+      if (has_flag(k, FLAG_STEADY) && u_ingress.first_cycle[k] >= 0) begin
+        starts.push_back(u_ingress.first_cycle[k]);
+      end
+    end
+    if (starts.size() < 100) begin
+      fail($sformatf("only %0d packets of the IR burst accepted", starts.size()));
+      interval = 0.0;
+    end else begin
+      interval = real'(starts[starts.size() - 1] - starts[0]) / real'(starts.size() - 1);
+    end
+    $display("[%0d] ir_burst: %0d packets, first beats %0.3f cycles apart on average", cycle, starts.size(),
+             interval);
+    $display("FIGURE ir_packet_interval_cycles %0.3f", interval);
+    if (interval > INTERVAL_LIMIT || interval <= 0.0) begin
+      fail($sformatf("mean interval of the IR burst %0.3f cycles, the limit is %0.1f", interval, INTERVAL_LIMIT));
+    end
+    check_counts("ir_burst", 0, COUNTS_ALL);
+  endtask
+
+  // A 200-byte IR behind ten UO-0 headers for lane 0. Its second half is a header transfer and waits
+  // for the other slot, which holds a lane 0 header, so in_tready falls while its fifth beat waits.
+  task automatic run_ir_slot();
+    int marked;
+    int fifth;
+    int waits;
+    power_on_reset();
+    $display("[%0d] ir_slot: a 200-byte IR for lane 1 behind ten one-beat UO-0 packets for lane 0", cycle);
+    scenario_start("ir_slot");
+
+    marked = -1;
+    for (int k = 0; k < u_ingress.packets; k++) begin
+      if (has_flag(k, FLAG_MARK)) begin
+        marked = k;
+      end
+    end
+    if (marked < 0) begin
+      fail("ir_slot has no marked packet");
+    end
+
+    // Count the cycles in which the IR's fifth beat is offered and refused
+    fifth = marked < 0 ? 0 : u_ingress.first_position[marked] + 4;
+    waits = 0;
+    fork
+      scenario_finish("ir_slot", 20000);
+      for (int i = 0; i < 20000 && marked >= 0 && u_ingress.position <= fifth; i++) begin
+        @(negedge clk);
+        if (in_tvalid && !in_tready && u_ingress.position == fifth) begin
+          waits++;
+        end
+      end
+    join
+
+    if (marked >= 0) begin
+      $display("[%0d] ir_slot: the IR's fifth beat waited %0d cycles", cycle, waits);
+      $display("FIGURE ir_slot_fifth_beat_wait_cycles %0d", waits);
+      if (waits != 3) begin
+        fail($sformatf("the IR's fifth beat waited %0d cycles for in_tready, 3 expected", waits));
+      end
+    end
+    check_counts("ir_slot", 0, COUNTS_ALL);
+  endtask
+
+  // 64-byte IR packets back to back on lanes 0 and 2, whose headers share one egress row, so
+  // the egress meets the packet rate from one row alone. It is measured at the output.
+  task automatic run_ir_row();
+    longint starts [$];
+    longint firsts [$];
+    real intake;
+    real interval;
+    power_on_reset();
+    $display("[%0d] ir_row: 64-byte IR packets back to back on lanes 0 and 2", cycle);
+    play("ir_row", 20000);
+
+    for (int k = 0; k < u_ingress.packets; k++) begin
+      if (has_flag(k, FLAG_STEADY) && u_ingress.first_cycle[k] >= 0 && u_egress.first_cycle[k] >= 0) begin
+        starts.push_back(u_ingress.first_cycle[k]);
+        firsts.push_back(u_egress.first_cycle[k]);
+      end
+    end
+
+    // Leave out the first and last 16 packets, while the pipeline fills and drains
+    if (firsts.size() < 100) begin
+      fail($sformatf("only %0d packets of the row burst delivered", firsts.size()));
+      intake = 0.0;
+      interval = 0.0;
+    end else begin
+      intake = real'(starts[starts.size() - 17] - starts[16]) / real'(starts.size() - 33);
+      interval = real'(firsts[firsts.size() - 17] - firsts[16]) / real'(firsts.size() - 33);
+    end
+    $display("[%0d] ir_row: %0d packets, first beats %0.3f cycles apart at the input and %0.3f at the output",
+             cycle, firsts.size(), intake, interval);
+    $display("FIGURE ir_row_interval_cycles %0.3f", interval);
+    if (interval > INTERVAL_LIMIT || interval <= 0.0) begin
+      fail($sformatf("mean output interval of the row burst %0.3f cycles, the limit is %0.1f", interval,
+                     INTERVAL_LIMIT));
+    end
+    check_counts("ir_row", 0, COUNTS_ALL);
   endtask
 
   task automatic run_latency();
@@ -1093,6 +1246,83 @@ module rohcd_tb;
     fail($sformatf("%s: node %0d status %h, waiting for %h under mask %h", what, node, value, wanted, mask));
   endtask
 
+  // Earliest rise of held that the port transfers allow
+  function automatic longint port_rise();
+    longint rise;
+    rise = (last_out_cycle > last_fb_cycle ? last_out_cycle : last_fb_cycle) + HELD_RISE_CYCLES;
+    if (last_in_cycle + HELD_INPUT_CYCLES > rise) begin
+      rise = last_in_cycle + HELD_INPUT_CYCLES;
+    end
+    return rise;
+  endfunction
+
+  // Read dropped and held in turn while a packet that a lane drops is the last one in the block.
+  // Held rises in the cycle after dropped counts the packet, so held must not read 1 before the
+  // port transfers allow it or ahead of a later read of dropped, and must read 1 in any read sent
+  // after dropped has shown the count.
+  task automatic check_held_after_drop(input logic [15:0] dropped_final);
+    logic [15:0] dropped;
+    logic [15:0] value;
+    longint sent;
+    bit counted;
+    bit risen;
+    counted = 1'b0;
+    risen = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      reg_read(NODE_TOP, REG_DROPPED, dropped);
+      if (risen && dropped != dropped_final) begin
+        fail($sformatf("held read 1 before dropped counted the last packet (dropped %0d, due %0d)", dropped,
+                       dropped_final));
+        return;
+      end
+      if (risen) begin
+        $display("[%0d] held rose after the discard of the last packet, dropped %0d", cycle, dropped);
+        return;
+      end
+      counted = dropped == dropped_final;
+      sent = cycle;
+      reg_read(NODE_TOP, REG_STATUS, value);
+      if (value[0] === 1'b1 && cycle < port_rise()) begin
+        fail($sformatf("held read 1 by cycle %0d, before the port transfers allow it in cycle %0d", cycle,
+                       port_rise()));
+        return;
+      end
+      if (value[0] !== 1'b1 && counted && sent >= port_rise()) begin
+        fail($sformatf("held read %b from cycle %0d, after dropped had counted the last packet", value[0], sent));
+        return;
+      end
+      risen = value[0] === 1'b1;
+    end
+    fail("held never rose after the discard of the last packet");
+  endtask
+
+  // Read held until it is 1. A read that ends before the rise must give 0, and one that starts at
+  // or after it must give 1.
+  task automatic check_held_rise(input string what);
+    logic [15:0] value;
+    longint sent;
+    longint rise;
+    for (int i = 0; i < 40; i++) begin
+      sent = cycle;
+      reg_read(NODE_TOP, REG_STATUS, value);
+      rise = port_rise();
+      if (value[0] === 1'b1 && cycle < rise) begin
+        fail($sformatf("%s: held read 1 by cycle %0d, before its rise in cycle %0d", what, cycle, rise));
+        return;
+      end
+      if (value[0] !== 1'b1 && sent >= rise) begin
+        fail($sformatf("%s: held read %b from cycle %0d, after its rise in cycle %0d", what, value[0], sent, rise));
+        return;
+      end
+      if (value[0] === 1'b1) begin
+        $display("[%0d] held rose %s, read between cycles %0d and %0d with the rise in cycle %0d", cycle, what,
+                 sent, cycle, rise);
+        return;
+      end
+    end
+    fail($sformatf("%s: held never rose", what));
+  endtask
+
   task automatic run_bist();
     logic [15:0] value;
     longint started;
@@ -1148,10 +1378,61 @@ module rohcd_tb;
       fail("beats accepted during or after BIST with the hold set");
     end
 
-    // Release the hold, so that the first packets meet contexts in no context state
+    // Release the hold, so that the first packets meet contexts in no context state. Keep fb_ready
+    // low, so that their feedback records are all that is left once the packets are out.
     ports_closed = 1'b0;
     u_egress.load(case_path("bist_post", "out"));
     u_feedback.load(case_path("bist_post", "fb"));
+    u_ingress.packet_limit = next_isolated(-1);
+    u_feedback.ready_low = 1'b1;
+    reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    wait_packets_out(u_ingress.packet_limit, 0, 20000);
+
+    // Neither held nor a BIST start while feedback records wait
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+    clocks(50);
+    expect_register(NODE_TOP, REG_STATUS, 16'h0001, 16'h0000, "held with feedback records waiting");
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD | CONTROL_BIST);
+    expect_register(NODE_TOP, REG_STATUS, 16'h000B, 16'h0008, "BIST start with feedback records waiting");
+    if (u_feedback.pending_before(PACKETS) == 0) begin
+      fail("no feedback record waits after the packets have left");
+    end
+    $display("[%0d] BIST start refused with %0d feedback records waiting", cycle,
+             u_feedback.pending_before(PACKETS));
+    u_feedback.ready_low = 1'b0;
+    check_held_rise("after the last feedback record");
+
+    // Let the other packets in but the last two and hold back only the last output beat, which
+    // alone keeps held at 0
+    u_ingress.packet_limit = next_isolated(u_ingress.packet_limit);
+    u_egress.held_beat = u_egress.position_of(u_ingress.packet_limit) - 1;
+    u_egress.hold_last = 1'b1;
+    reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    wait_packets_out(u_ingress.packet_limit, 1, 20000);
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+    clocks(50);
+    if (u_feedback.pending_before(PACKETS) != 0) begin
+      fail("feedback records still wait behind the last output beat");
+    end
+    expect_register(NODE_TOP, REG_STATUS, 16'h0001, 16'h0000, "held with the last output beat waiting");
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD | CONTROL_BIST);
+    expect_register(NODE_TOP, REG_STATUS, 16'h000B, 16'h0008, "BIST start with the last output beat waiting");
+    $display("[%0d] BIST start refused with the last output beat waiting", cycle);
+    u_egress.hold_last = 1'b0;
+    check_held_rise("after the last output beat");
+
+    // Let in the last delivered packet and the one that its lane rejects, with the egress closed,
+    // so that the discard waits for the delivered packet to leave
+    u_egress.ready_low = 1'b1;
+    u_ingress.packet_limit = PACKETS;
+    reg_read(NODE_TOP, REG_DROPPED, value);
+    reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    wait_packets_out(PACKETS, u_egress.count - u_egress.position, 20000);
+    reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+    clocks(50);
+    expect_register(NODE_TOP, REG_STATUS, 16'h0001, 16'h0000, "held with the egress closed");
+    u_egress.ready_low = 1'b0;
+    check_held_after_drop(value + 16'd1);
     reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
     scenario_finish("bist_post", 20000);
     check_counts("bist_post", 0, COUNTS_ALL);
@@ -1545,6 +1826,7 @@ module rohcd_tb;
     $display("[0] run %s", test);
     case (test)
       "workload":   run_workload();
+      "ir_row":     run_ir_row();
       "latency":    run_latency();
       "order":      run_order();
       "core_reset": run_core_reset();

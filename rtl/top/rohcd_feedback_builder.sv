@@ -82,6 +82,15 @@ module rohcd_feedback_builder (
   end
 
   assign record_sent = fb_valid && fb_ready;
-  assign empty = slot_full == '0 && !fb_valid && feedback_valid == '0;
+
+  // Register the empty flag, one cycle late like the data path's own, so that no lane output reaches
+  // the status read or the BIST start in the cycle in which it arrives
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b0;
+    end else begin
+      empty <= slot_full == '0 && !fb_valid && feedback_valid == '0;
+    end
+  end
 
 endmodule

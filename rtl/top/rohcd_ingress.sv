@@ -53,7 +53,8 @@ module rohcd_ingress (
   // Packet being stored
   logic [9:0]   cid;
   logic         wide;
-  logic         narrow;
+  logic [7:0]   wide_group;
+  logic [7:0]   narrow_group;
   logic         type_select;
   logic         wide_select;
   logic         narrow_select;
@@ -72,6 +73,8 @@ module rohcd_ingress (
   logic         held_last;
   logic         held_cut;
   logic [6:0]   held_index;
+  logic         held_first;
+  logic         held_second;
   logic         held_clk;
 
   // First-beat fields
@@ -104,11 +107,11 @@ module rohcd_ingress (
   logic [11:0]  start_length;
   logic         start_complete;
   logic         need_header;
-  logic         header_taken;
-  logic         header_free;
+  logic         header_space;
   logic         low_recent;
   logic [8:0]   next_line;
   logic [8:0]   free_copy;
+  logic [8:0]   lines_base;
   logic [8:0]   lines_used;
   logic         low_block;
   logic         full_block;
@@ -118,8 +121,28 @@ module rohcd_ingress (
   logic         move;
   logic         cut;
   logic         header_load;
-  logic         header_clk;
-  logic [255:0] comp_data_n;
+
+  // Header slots
+  logic [1:0]        slot_valid;
+  logic [1:0][1:0]   slot_lane;
+  logic [1:0]        slot_load;
+  logic [1:0]        slot_clk;
+  logic [1:0][295:0] slot_word;
+  logic [295:0]      head_word;
+  logic              head;
+  logic [7:0][1:0]   head_group;
+  logic              load_slot;
+  logic [1:0]        kept;
+  logic [1:0][1:0]   lane_next;
+  logic [1:0][3:0]   offer;
+  logic              head_next;
+  logic              load_next;
+
+  // Terms around the late comp_ready, kept as nets so that synthesis places the transfer last
+  (* keep *) logic       header_taken;
+  (* keep *) logic [3:0] offer_taken;
+  (* keep *) logic [3:0] offer_kept;
+  (* keep *) logic       space_kept;
 
   assign reset_all = rst || clear;
 
@@ -160,20 +183,21 @@ module rohcd_ingress (
   assign skipping = beat_valid && mode == MODE_SKIP;
   assign storing = beat_valid && mode == MODE_STORE;
 
-  // Shift the held beat down by the CID length, keeping the type octet; wide and narrow are
-  // one-hot registers so that each byte select is one AND-OR cell a bit
-  assign type_select = held_index == 7'd0;
-  assign wide_select = wide && !type_select;
-  assign narrow_select = narrow && !type_select;
+  // Shift the held beat down by the CID length, keeping the type octet; the wide and narrow copies
+  // are one-hot registers so that each byte select is one AND-OR cell a bit
+  assign type_select = held_first;
+  assign wide_select = wide_group[0] && !type_select;
+  assign narrow_select = narrow_group[0] && !type_select;
 
   always_comb begin
     for (int i = 1; i < 30; i++) begin
-      half_data[8*i +: 8] = (held_data[8*(i+2) +: 8] & {8{wide}}) | (held_data[8*(i+1) +: 8] & {8{narrow}});
+      half_data[8*i +: 8] = (held_data[8*(i+2) +: 8] & {8{wide_group[i/4]}}) |
+                            (held_data[8*(i+1) +: 8] & {8{narrow_group[i/4]}});
     end
     half_data[7:0] = (held_data[7:0] & {8{type_select}}) | (held_data[23:16] & {8{wide_select}}) |
                      (held_data[15:8] & {8{narrow_select}});
-    half_data[247:240] = (beat_data[7:0] & {8{wide}}) | (held_data[255:248] & {8{narrow}});
-    half_data[255:248] = (beat_data[15:8] & {8{wide}}) | (beat_data[7:0] & {8{narrow}});
+    half_data[247:240] = (beat_data[7:0] & {8{wide_group[7]}}) | (held_data[255:248] & {8{narrow_group[7]}});
+    half_data[255:248] = (beat_data[15:8] & {8{wide_group[7]}}) | (beat_data[7:0] & {8{narrow_group[7]}});
   end
 
   // Count the half's bytes and find the packet's last half
@@ -191,16 +215,18 @@ module rohcd_ingress (
 
   // A half leaves when its successor beat is in, or when it ends the packet
   assign held_complete = held_valid && (held_last || storing);
-  assign need_header = held_index == 7'd0 || (held_index == 7'd1 && more);
+  assign need_header = held_first || (held_second && more);
   assign header_taken = (comp_valid & comp_ready) != 4'b0000;
-  assign header_free = comp_valid == 4'b0000 || header_taken;
 
   // A low half right after another needs a write slot now, which empties the low staging register
   assign low_block = !half_high && low_recent && phase;
-  assign lines_used = next_line - free_copy;
+
+  // Count the lines in use from the last cycle's difference and line step, so that only an increment
+  // stands in front of the enables. The freed lines show one cycle later, which errs on the full side.
+  assign lines_used = lines_base + {8'b0, low_recent};
   assign full_block = !half_high && lines_used[8];
-  assign start_block = held_index == 7'd0 && (!tag_space || order_full[cid[0]]);
-  assign emit = held_complete && !(need_header && !header_free) && !low_block && !full_block && !start_block;
+  assign start_block = held_first && (!tag_space || order_full[cid[0]]);
+  assign emit = held_complete && !(need_header && !header_space) && !low_block && !full_block && !start_block;
 
   // Take the input beat: drop it, move it into the held register, or absorb it. A packet that
   // reaches 4,096 bytes without its last beat ends there, and the ingress looks for a first beat again.
@@ -240,18 +266,23 @@ module rohcd_ingress (
 
   assign held_data = ~held_data_n;
 
+  // Flag an index of 0 and of 1 beside the index, so that the header and start terms need no compare
   always_ff @(posedge clk) begin
     if (reset_all) begin
       held_valid <= 1'b0;
       held_last <= 1'b0;
       held_cut <= 1'b0;
       held_index <= '0;
+      held_first <= 1'b1;
+      held_second <= 1'b0;
       next_index <= '0;
     end else if (move) begin
       held_valid <= 1'b1;
       held_last <= beat_last || cut;
       held_cut <= cut;
       held_index <= first_keep ? 7'd0 : next_index;
+      held_first <= first_keep;
+      held_second <= !first_keep && next_index == 7'd1;
       next_index <= first_keep ? 7'd1 : next_index + 7'd1;
     end else if (emit) begin
       held_valid <= 1'b0;
@@ -263,17 +294,31 @@ module rohcd_ingress (
     if (reset_all) begin
       cid <= '0;
       wide <= 1'b0;
-      narrow <= 1'b1;
       expected_body <= '0;
       seed <= '0;
       ir <= 1'b0;
     end else if (first_keep && held_free) begin
       cid <= new_cid;
       wide <= new_wide;
-      narrow <= !new_wide;
       expected_body <= new_expected;
       seed <= new_seed;
       ir <= new_ir;
+    end
+  end
+
+  // Copy the byte selects for each group of 4 bytes, so that each copy drives at most 32 select inputs
+  // and the halves need no buffer tree in front of their long way east. The keep stops synthesis from
+  // merging the copies.
+  for (genvar g = 0; g < 8; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset_all) begin
+        wide_group[g] <= 1'b0;
+        narrow_group[g] <= 1'b1;
+      end else if (first_keep && held_free) begin
+        wide_group[g] <= new_wide;
+        narrow_group[g] <= !new_wide;
+      end
     end
   end
 
@@ -281,42 +326,93 @@ module rohcd_ingress (
     if (reset_all) begin
       more <= 1'b0;
       pushed_complete <= 1'b0;
-    end else if (emit && held_index == 7'd0) begin
+    end else if (emit && held_first) begin
       more <= ir && !half_last;
       pushed_complete <= start_complete;
     end
   end
 
-  // Header bus register
+  // Header slots, loaded in turn, with the older one on the bus. A slot takes a header only if it
+  // was empty at the last edge, so that no lane output reaches the ingress's enables. Two slots
+  // keep one transfer a cycle, since each is loaded at most every other cycle.
   assign header_load = emit && need_header;
 
-  rohcd_clock_gate u_header_gate (
-    .clk(clk),
-    .enable(header_load),
-    .test_enable(scan_en),
-    .gated_clk(header_clk)
-  );
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic [295:0] word_n;
 
-  // Hold the header data inverted, so that the inverted-output ASAP7 flops drive the bus directly
-  always_ff @(posedge header_clk) begin
-    comp_data_n <= ~half_data;
-    comp_len <= half_count;
-    comp_first <= held_index == 7'd0;
-    comp_more <= held_index == 7'd0 && ir && !half_last;
-    comp_context <= cid[9:2];
-    comp_packet_len <= expected_body;
-    comp_crc_seed <= seed;
+    assign slot_load[s] = header_load && load_slot == 1'(s);
+
+    rohcd_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load[s]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[s])
+    );
+
+    // Hold the word inverted, so that the inverted-output ASAP7 flops need no inverter before
+    // the bus mux
+    always_ff @(posedge slot_clk[s]) begin
+      word_n <= ~{held_first, held_first && ir && !half_last, half_count, cid[9:2], expected_body, seed, half_data};
+    end
+
+    assign slot_word[s] = ~word_n;
+
+    // Form the slot's state and comp_valid as if no transfer took place, so that the late
+    // comp_ready only selects between the slots below
+    assign kept[s] = slot_valid[s] || slot_load[s];
+    assign lane_next[s] = slot_load[s] ? cid[1:0] : slot_lane[s];
+    assign offer[s] = kept[s] ? 4'b0001 << lane_next[s] : 4'b0000;
   end
 
-  assign comp_data = ~comp_data_n;
+  // Drive the bus from the older slot, through one AND-OR cell a bit. Each copy of the one-hot
+  // select drives 37 bits, so that no buffer tree stands in front of the long route to the lanes.
+  // The keep stops synthesis from merging the copies.
+  for (genvar g = 0; g < 8; g++) begin : g_head
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset_all) begin
+        head_group[g] <= 2'b01;
+      end else begin
+        head_group[g] <= {head_next, !head_next};
+      end
+    end
+
+    assign head_word[37*g +: 37] = (slot_word[0][37*g +: 37] & {37{head_group[g][0]}}) |
+                                   (slot_word[1][37*g +: 37] & {37{head_group[g][1]}});
+  end
+
+  assign comp_first = head_word[295];
+  assign comp_more = head_word[294];
+  assign comp_len = head_word[293:288];
+  assign comp_context = head_word[287:280];
+  assign comp_packet_len = head_word[279:264];
+  assign comp_crc_seed = head_word[263:256];
+  assign comp_data = head_word[255:0];
+
+  // Register the slot state. A transfer frees the head slot and moves comp_valid to the other one.
+  // The loading slot is then empty, because with two headers held it is the head.
+  assign head_next = head ^ header_taken;
+  assign load_next = load_slot ^ header_load;
+  assign offer_taken = offer[!head];
+  assign offer_kept = offer[head];
+  assign space_kept = !kept[load_next];
 
   always_ff @(posedge clk) begin
     if (reset_all) begin
+      slot_valid <= 2'b00;
+      slot_lane <= '0;
+      head <= 1'b0;
+      load_slot <= 1'b0;
+      header_space <= 1'b1;
       comp_valid <= 4'b0000;
-    end else if (header_load) begin
-      comp_valid <= 4'b0001 << cid[1:0];
-    end else if (header_taken) begin
-      comp_valid <= 4'b0000;
+    end else begin
+      slot_valid[0] <= kept[0] && !(header_taken && !head);
+      slot_valid[1] <= kept[1] && !(header_taken && head);
+      slot_lane <= lane_next;
+      head <= head_next;
+      load_slot <= load_next;
+      header_space <= space_kept || header_taken;
+      comp_valid <= header_taken ? offer_taken : offer_kept;
     end
   end
 
@@ -329,10 +425,12 @@ module rohcd_ingress (
     if (reset_all) begin
       next_line <= '0;
       free_copy <= '0;
+      lines_base <= '0;
       low_recent <= 1'b0;
       stored_count <= '0;
     end else begin
       free_copy <= free_line;
+      lines_base <= next_line - free_copy;
       low_recent <= emit && !half_high;
       if (emit && !half_high) begin
         next_line <= next_line + 9'd1;
@@ -350,9 +448,9 @@ module rohcd_ingress (
       tag_new <= 1'b0;
       tag_data <= '0;
     end else begin
-      tag_write <= emit && (held_index == 7'd0 || (half_last && !pushed_complete));
-      tag_new <= held_index == 7'd0;
-      if (held_index == 7'd0) begin
+      tag_write <= emit && (held_first || (half_last && !pushed_complete));
+      tag_new <= held_first;
+      if (held_first) begin
         tag_data <= {32'b0, start_complete && {4'b0, start_length} != expected_body, start_complete,
                      start_complete ? start_length : expected_body[11:0], 8'b0, cid};
       end else begin
@@ -368,8 +466,8 @@ module rohcd_ingress (
       order_push <= 2'b00;
       order_column <= 1'b0;
     end else begin
-      order_push[0] <= emit && held_index == 7'd0 && !cid[0];
-      order_push[1] <= emit && held_index == 7'd0 && cid[0];
+      order_push[0] <= emit && held_first && !cid[0];
+      order_push[1] <= emit && held_first && cid[0];
       order_column <= cid[1];
     end
   end
@@ -389,7 +487,7 @@ module rohcd_ingress (
     end
   end
 
-  assign empty = !held_valid && mode == MODE_IDLE && comp_valid == 4'b0000 && !tag_write &&
+  assign empty = !held_valid && mode == MODE_IDLE && slot_valid == 2'b00 && !tag_write &&
                  order_push == 2'b00 && lines_used == 9'd0;
 
 endmodule

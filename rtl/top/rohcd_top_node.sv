@@ -53,6 +53,13 @@ module rohcd_top_node (
   logic [15:0] fb_records;
   logic [15:0] rx_packets_high;
   logic [15:0] tx_packets_high;
+  logic pulse_rx_packet;
+  logic pulse_tx_packet;
+  logic pulse_rx_discard;
+  logic pulse_rx_too_long;
+  logic pulse_rx_bad_cid;
+  logic pulse_dropped;
+  logic pulse_fb_record;
 
   // Pair the beats of a frame; a gap restarts the pairing
   always_ff @(posedge clk) begin
@@ -169,6 +176,28 @@ module rohcd_top_node (
     end
   end
 
+  // Register the count pulses ahead of the counters, because count_fb_record follows the fb_ready
+  // port and its input delay leaves no time for the carry chain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pulse_rx_packet <= 1'b0;
+      pulse_tx_packet <= 1'b0;
+      pulse_rx_discard <= 1'b0;
+      pulse_rx_too_long <= 1'b0;
+      pulse_rx_bad_cid <= 1'b0;
+      pulse_dropped <= 1'b0;
+      pulse_fb_record <= 1'b0;
+    end else begin
+      pulse_rx_packet <= count_rx_packet;
+      pulse_tx_packet <= count_tx_packet;
+      pulse_rx_discard <= count_rx_discard;
+      pulse_rx_too_long <= count_rx_too_long;
+      pulse_rx_bad_cid <= count_rx_bad_cid;
+      pulse_dropped <= count_dropped;
+      pulse_fb_record <= count_fb_record;
+    end
+  end
+
   // Counters
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,13 +209,13 @@ module rohcd_top_node (
       dropped <= '0;
       fb_records <= '0;
     end else begin
-      rx_packets <= rx_packets + {31'b0, count_rx_packet};
-      tx_packets <= tx_packets + {31'b0, count_tx_packet};
-      rx_discard <= rx_discard + {15'b0, count_rx_discard};
-      rx_too_long <= rx_too_long + {15'b0, count_rx_too_long};
-      rx_bad_cid <= rx_bad_cid + {15'b0, count_rx_bad_cid};
-      dropped <= dropped + {15'b0, count_dropped};
-      fb_records <= fb_records + {15'b0, count_fb_record};
+      rx_packets <= rx_packets + {31'b0, pulse_rx_packet};
+      tx_packets <= tx_packets + {31'b0, pulse_tx_packet};
+      rx_discard <= rx_discard + {15'b0, pulse_rx_discard};
+      rx_too_long <= rx_too_long + {15'b0, pulse_rx_too_long};
+      rx_bad_cid <= rx_bad_cid + {15'b0, pulse_rx_bad_cid};
+      dropped <= dropped + {15'b0, pulse_dropped};
+      fb_records <= fb_records + {15'b0, pulse_fb_record};
     end
   end
 

@@ -27,6 +27,8 @@ module rohcd_tb_egress (
   // Back-pressure controls, set by the runs
   int ready_percent;
   bit ready_low;
+  bit hold_last;
+  int held_beat;
 
   // Observations
   longint first_cycle [PACKETS];
@@ -38,6 +40,7 @@ module rohcd_tb_egress (
     out_tready = 1'b0;
     ready_percent = 100;
     ready_low = 1'b0;
+    hold_last = 1'b0;
     count = 0;
     position = 0;
     errors = 0;
@@ -70,6 +73,7 @@ module rohcd_tb_egress (
       first_cycle[i] = -1;
     end
     position = 0;
+    held_beat = count - 1;
     packets_seen = 0;
     open_packet = 1'b0;
     name = path;
@@ -139,7 +143,7 @@ module rohcd_tb_egress (
       check_beat();
       position++;
     end
-    out_tready <= enable && !ready_low && $urandom_range(99) < ready_percent;
+    out_tready <= enable && !ready_low && !(hold_last && position == held_beat) && $urandom_range(99) < ready_percent;
   end
 
 endmodule
