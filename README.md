@@ -33,10 +33,10 @@ stands in `signoff/pending` with its figure, and runs 22 to 24 give the causes f
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
-| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes | top bench `workload`; `make ci` at 7423fdd |
+| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, and for back-to-back 64-byte IR packets over the four lanes; 2.497 for 64-byte IR packets on the two lanes of one egress row (open, plan O3, and at every earlier commit) | top bench `workload`, `ir_row`; `signoff --only bench` at 1a2455c |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,186 synthesized; 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized (20,186 before the header slots); 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9), 25 (1a2455c) |
 | Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -115.8 ps (TNS -4.2 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 24 (3004379) |
 | Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: +0.2 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 24 (3004379) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
@@ -48,7 +48,7 @@ stands in `signoff/pending` with its figure, and runs 22 to 24 give the causes f
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`); the rows under that rail are cut in run 23's floorplan, not yet measured | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 (d761ae9 netlist) |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only bench,mutants` at f9e1126 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top's checks stop on the failing `ir_row` run, and with that run left out the top reads 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only lock,design,bench,coverage,mutants` on 1a2455c with `ir_row` taken out of `designs/rohcd.json` |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
 
