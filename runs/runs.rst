@@ -259,3 +259,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - not routed; 20,713 violations after the first pass
      - 6,183 (top's own cells)
+   * - 25
+     - rohcd
+     - 1a2455c
+     - synthesis to global route with the two header slots
+     - -78.5 (global-route estimate)
+     - -2,308.0
+     - -3.1 (estimate)
+     - 0
+     - not routed in detail
+     - 6,312 (top's own cells)

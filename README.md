@@ -24,9 +24,14 @@ left, and its first full `signoff` run passes LVS, DRC, crossings, equivalence, 
 and power. It stays open on timing (-401.3 ps of setup at SS, -181.8 ps of hold), clock skew and slew,
 electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Run 23
 mends the floorplan behind the marker and the drop, and run 24 repairs the top a second time on its own
-global route, whose estimate now reads -115.8 ps of setup and +0.2 ps of hold. The top has not been
-routed to the end or signed off since run 22, so neither floorplan fix is measured yet. Every miss
-stands in `signoff/pending` with its figure, and runs 22 to 24 give the causes found so far.
+global route (-115.8 ps of setup, +0.2 ps of hold at that estimate). The top's RTL then took the lanes'
+`comp_ready` and `feedback_valid` and the `fb_ready` port off its enable and counter paths with two
+header slots in the ingress and registered flags, and run 25 takes it to global route at -78.5 ps of
+setup (TNS -2.3 ns) and -3.1 ps of hold, the misses now on scan and `fb_ready` port paths. The top has
+not been routed to the end or signed off since run 22, so neither floorplan fix is measured yet. A new
+bench run, `ir_row`, fails: 64-byte IR packets on the two lanes of one egress row leave 2.497 cycles
+apart against 2, as at every earlier commit (plan O3). Every miss stands in `signoff/pending` with its
+figure, and runs 22 to 25 give the causes found so far.
 
 ## Targets and results
 
@@ -37,8 +42,8 @@ stands in `signoff/pending` with its figure, and runs 22 to 24 give the causes f
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized (20,186 before the header slots); 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9), 25 (1a2455c) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -115.8 ps (TNS -4.2 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 24 (3004379) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: +0.2 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 24 (3004379) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -78.5 ps (TNS -2.3 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 25 (1a2455c) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: -3.1 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 25 (1a2455c) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
