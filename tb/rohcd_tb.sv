@@ -599,16 +599,27 @@ module rohcd_tb;
     return u_ingress.first_position[packet] >= 0 && u_ingress.flags_of(u_ingress.first_position[packet])[flag];
   endfunction
 
+  // First marked packet of the scenario, or -1
+  function automatic int marked_packet();
+    for (int k = 0; k < u_ingress.packets; k++) begin
+      if (has_flag(k, FLAG_MARK)) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Mean spacing of the given cycles, leaving out the first head and the last tail of them
+  function automatic real mean_interval(input longint cycles [$], input int head, input int tail);
+    int last;
+    last = cycles.size() - 1 - tail;
+    return real'(cycles[last] - cycles[head]) / real'(last - head);
+  endfunction
+
   // Wait until the marked packet has begun and some of its beats are in
   task automatic wait_in_marked(input int beats, input int timeout);
     int marked;
-    marked = -1;
-    for (int k = 0; k < u_ingress.packets; k++) begin
-      if (has_flag(k, FLAG_MARK)) begin
-        marked = k;
-        break;
-      end
-    end
+    marked = marked_packet();
     if (marked < 0) begin
       fail("scenario has no marked packet");
       return;
@@ -667,7 +678,7 @@ module rohcd_tb;
       fail($sformatf("only %0d steady packets", starts.size()));
       interval = 0.0;
     end else begin
-      interval = real'(starts[starts.size() - 17] - starts[64]) / real'(starts.size() - 17 - 64);
+      interval = mean_interval(starts, 64, 16);
     end
     latency = probe_latency(1'b1);
     worst = 0;
@@ -712,7 +723,7 @@ module rohcd_tb;
       fail($sformatf("only %0d packets of the IR burst accepted", starts.size()));
       interval = 0.0;
     end else begin
-      interval = real'(starts[starts.size() - 1] - starts[0]) / real'(starts.size() - 1);
+      interval = mean_interval(starts, 0, 0);
     end
     $display("[%0d] ir_burst: %0d packets, first beats %0.3f cycles apart on average", cycle, starts.size(),
              interval);
@@ -733,12 +744,7 @@ module rohcd_tb;
     $display("[%0d] ir_slot: a 200-byte IR for lane 1 behind ten one-beat UO-0 packets for lane 0", cycle);
     scenario_start("ir_slot");
 
-    marked = -1;
-    for (int k = 0; k < u_ingress.packets; k++) begin
-      if (has_flag(k, FLAG_MARK)) begin
-        marked = k;
-      end
-    end
+    marked = marked_packet();
     if (marked < 0) begin
       fail("ir_slot has no marked packet");
     end
@@ -790,8 +796,8 @@ module rohcd_tb;
       intake = 0.0;
       interval = 0.0;
     end else begin
-      intake = real'(starts[starts.size() - 17] - starts[16]) / real'(starts.size() - 33);
-      interval = real'(firsts[firsts.size() - 17] - firsts[16]) / real'(firsts.size() - 33);
+      intake = mean_interval(starts, 16, 16);
+      interval = mean_interval(firsts, 16, 16);
     end
     $display("[%0d] ir_row: %0d packets, first beats %0.3f cycles apart at the input and %0.3f at the output",
              cycle, firsts.size(), intake, interval);
