@@ -50,5 +50,24 @@ set arrival [open $build_dir/views/${design}_$view.arrival w]
 puts $arrival [format %.1f $latency]
 close $arrival
 
-write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/views/${design}_$view.lib
+set model_file $build_dir/views/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $model_file
+
+# Give every pin the cells' slew limit, which write_timing_model leaves out, so that the top repairs and checks
+# the slew into and out of the block. The cell libraries' default_max_transition is 320 ps at every corner.
+set slew_limit 320
+set model [open $model_file]
+set text [read $model]
+close $model
+if {![regexp -line {^\s*time_unit\s*:\s*"1ps";$} $text]} {
+  error "views: $model_file is not in ps, so its slew limit cannot be written"
+}
+set pins [regsub -all -line {^(\s*)direction : (input|output|inout);$} $text "&\n\\1max_transition : $slew_limit;" text]
+if {$pins == 0} {
+  error "views: no pin direction found in $model_file"
+}
+set model [open $model_file w]
+puts -nonewline $model $text
+close $model
+puts "views: slew limit $slew_limit ps on $pins pins"
 puts "views: wrote ${design}_$view.lib from $stage"

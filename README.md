@@ -97,6 +97,8 @@ post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the
 current one, a full detailed route, then cells on paths short of 20 ps swapped to SLVT on the extracted
 layout), from which it is finished. The top is finished from its routed database. Build results go to
 `build/`. The top is built on the routed lane's views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
+`flow/views.tcl` writes each corner's timing view in a session of its own and gives every lane pin the cells' 320 ps
+slew limit, which `write_timing_model` leaves out, so that the top repairs and checks the slew into and out of a lane.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on the lane and then on the top, and then
 the project's own checks of what `signoff` does not measure: flat timing and flat clock insertion
