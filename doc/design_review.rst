@@ -572,7 +572,8 @@ The two header slots were not reviewed again after the fix.
 
 A second review of the changed plan worked its cases through the held flag,
 the causes of ``in_tready`` = 0 and the egress rate on one row. The top's
-global route of run 24 added one timing path to the list.
+global route of run 24 added one timing path to the list, and the fix of DR53
+another.
 
 .. list-table::
    :header-rows: 1
@@ -620,10 +621,13 @@ global route of run 24 added one timing path to the list.
        a cycle after the record before it issues. Across two rows the other
        row fills that cycle.
      - medium
-     - Open (specification, open point O3): the row bus is to pass the next
-       record's skip ahead of the row register, and the egress to read a
-       line also when its line chain is full but pops a line.
-     - top ``ir_row``: 2.497 cycles a packet, failing
+     - The row bus registers with each record a flag that its header fits
+       in the stripped bytes, and the egress skips the line from that flag
+       while the record before still holds the row register. The egress
+       also keeps a line read while its line chain is full if it pops a line
+       in that cycle (specification, open point O3, and DR58).
+     - top ``ir_row``: 2.000 cycles a packet. Each part alone leaves 2.491
+       or 2.497 cycles.
    * - DR54
      - On the run-24 global route, ``fb_ready`` (680 ps input delay) reached
        the 16-bit ``fb_records`` counter through the feedback builder's
@@ -677,6 +681,22 @@ global route of run 24 added one timing path to the list.
        registered count pulses of DR54 add one cycle.
      - top ``registers`` bounds the counters between reads only. No bench
        check of the exact delays.
+   * - DR58
+     - The fix of DR53 as first given read a line in a read slot also when
+       the line chain was full but popped a line in that cycle, so the issue
+       decision reached the payload SRAMs' enable. On the synthesized top at
+       SS with ideal clocks and the functional constraints, the worst path to
+       that pin grew from 565 ps (12 cells) to 953 ps (19 cells) of the
+       1,250 ps period, before the SRAM's 50 ps setup time and any wire.
+     - medium
+     - The egress decides the read in the write slot before, from
+       registered values, and in the read slot decides only whether it keeps
+       the line. A line that it does not keep is read again in the next read
+       slot. The worst enable path is 368 ps (6 cells, from the slot phase
+       flop), and 192 ps (4 cells) from the egress's read flop. The issue
+       decision ends at the read pointer, at 982 ps (21 cells).
+     - top ``ir_row`` and every other top run. The paths are from the
+       synthesized top. No placed run has measured them.
 
 Protocol models
 ===============

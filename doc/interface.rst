@@ -257,6 +257,12 @@ which is the body from the first byte after the compressed header on. Packets
 that a lane drops never appear. A packet is never truncated, except by a core
 reset. Bytes outside ``out_tkeep`` are undefined.
 
+While ``out_tready`` stays high and the lanes deliver one 64-byte packet every
+2 cycles, the egress sends them at that rate. This holds also when consecutive
+packets come from the two lanes of one row (lanes 0 and 2, or 1 and 3), and
+for RTP IR packets, whose rebuilt header is shorter than their compressed
+header.
+
 .. list-table:: ``out_tuser``
    :header-rows: 1
    :widths: 15 85
@@ -725,7 +731,9 @@ Where requests meet
    * - Payload SRAM port
      - Writes only in phase 0 cycles, reads only in phase 1 cycles. Neither
        side waits more than one cycle for its slot, and a line written in a
-       write slot can be read in the next read slot.
+       write slot can be read in the next read slot. A line that the egress
+       cannot keep yet, because its line chain is full, is read again in the
+       next read slot.
    * - Tag SRAM, read and write of one address in one cycle
      - The read returns the old word. The egress reads an entry only from the
        cycle after its first write on, and reads it again until its complete

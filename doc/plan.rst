@@ -794,6 +794,13 @@ written only in a write slot and read only in a read slot, which gives each
 side exactly one access in two cycles without arbitration. A line written in a
 write slot can be read in the next read slot.
 
+The egress decides in each write slot, from registered values only, whether
+the read slot after it reads. It reads when a written line is still unread and
+no jump is due, so the SRAMs' enable comes straight from a flop. In the read
+slot it keeps the line if its line chain has room or pops a line in that
+cycle, and otherwise it reads the same line again in the next read slot. The
+issue decision therefore reaches only the read pointer, never the SRAM pins.
+
 The tag FIFO (``fakeregfile_64x64``) holds one 64-bit entry for each of up to
 64 packets in flight, in arrival order.
 
@@ -861,6 +868,12 @@ the row's order, so the row mux takes its next header from that lane and pops
 the entry. A header stays in its row until its packet's first beat moves to
 the output register.
 
+With the record the mux register takes a flag that the rebuilt header is no
+longer than the stripped bytes (``rebuilt_len`` <= ``rebuilt_strip``). The
+flag is compared at the lane's outputs, so it adds one 6-bit comparison in
+front of the mux register. The row shows it to the egress while the record
+waits in the mux register and is not a drop.
+
 Each lane returns its records in order, and each row mux follows its row's
 arrival order, so each row's headers reach the egress in arrival order. The
 egress takes the header of its head tag from the row that the tag's CID[0]
@@ -882,6 +895,15 @@ last beat in the next cycle. Bytes outside ``out_tkeep`` are undefined.
 A packet with rebuilt status 2 or 3 sends nothing.
 Its lines are freed once the ingress has written its last line, and the
 ``dropped`` counter is incremented.
+
+A packet whose rebuilt header is no longer than its stripped bytes (an RTP IR
+rebuilds 40 bytes from a 41-byte compressed header) starts one line on, so the
+egress first pops the line in front of its first line. This skip needs only
+to know that the header fits. For a head packet whose record still waits in
+the mux register behind an issued record of the same row, the egress
+therefore takes the row's flag. The skip then falls in the cycle in which the
+record before waits for its release, and two such packets on one row issue 2
+cycles apart.
 
 Feedback builder
 ================
@@ -1807,27 +1829,24 @@ Limits and open points
        signoff benches cannot override parameters, and the repository has no
        run of the lane RTL at those values.
    * - O3
-     - 64-byte IR packets on two lanes of one egress row (lanes 0 and 2, or
-       1 and 3) leave at one every 2.5 cycles, against one every 2 (top
-       bench, run ``ir_row``). A row register holds one rebuilt record and
-       is released in the cycle after the record's first beat issues, so the
-       row's next record can issue 2 cycles after the one before. An RTP
-       IR's rebuilt header (40 bytes) is shorter than its compressed header
-       (41 bytes), so the egress first skips a line, and it can do so only
-       once the record is in the row register, which costs a third cycle.
-       Across two rows the other row's record fills that cycle. The fix has
-       two parts. The row bus registers, with the record in its mux
-       register, a flag for a delivered header that is not longer than its
-       stripped bytes, so that the egress can skip the line while the record
-       before still waits for its release. The egress then also reads a line
-       in a read slot when its line chain is full but pops a line in that
-       cycle, because two pops can come in consecutive cycles. With both
-       parts the stream runs at one packet every 2 cycles in simulation on
-       one row and on two, and every top bench run passes. The second part
-       puts the issue decision in front of the payload SRAMs' read enable.
-       On the synthesized top, with ideal clocks and no wires, the worst
-       path to that pin grows from 538 ps (12 cells) to 908 ps (19 cells),
-       so the fix waits for a placed timing run.
+     - Resolved. 64-byte IR packets on two lanes of one egress row (lanes 0
+       and 2, or 1 and 3) left at one every 2.497 cycles against one every
+       2 (top bench, run ``ir_row``). The egress could skip an RTP IR's
+       first line only once the row register held its record, a cycle after
+       the record before it was released. The row bus now registers a
+       within-strip flag with the record in its mux register, and the egress
+       skips the line from that flag (section Egress). Because pops then come
+       in consecutive cycles, the egress also keeps a line read while its
+       chain is full if it pops a line in that cycle. The read itself is
+       decided in the write slot before, from registered values (section
+       Payload buffer and tag FIFO). Run ``ir_row`` now measures 2.000
+       cycles, and every other top bench run passes. On the synthesized top
+       at SS with ideal clocks and the functional constraints, the worst
+       path to the payload SRAMs' enable falls from 565 ps (12 cells) to
+       368 ps (6 cells, from the slot phase flop). The egress's own part is
+       192 ps (4 cells) from its read flop. The issue decision now ends at
+       the read pointer, at 982 ps (21 cells), which is below the egress's
+       worst path of 1,113 ps. No placed run has measured these paths yet.
 
 Size summary
 ============

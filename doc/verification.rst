@@ -165,8 +165,8 @@ block, the downlink compressor and the ring controller, each on its own clock.
      - 200 64-byte IR packets back to back on lanes 0 and 2, whose rebuilt
        headers share one egress row, half of them in the RTP profile. The
        run requires one packet every 2 cycles at the output, measured
-       between the first beats of the 17th and the 184th packet. It fails
-       at present (specification, open point O3).
+       between the first beats of the 17th and the 184th packet. Before
+       the fix of open point O3 it measured 2.497 cycles.
      - ``ir_row_interval_cycles``
    * - ``latency``
      - Packets of 64, 256 and 1,500 bytes without contention, each within 24

@@ -105,7 +105,7 @@ module rohcd (
 
   // Payload buffer and tag FIFO
   logic         phase;
-  logic [8:0]   written_line;
+  logic [8:0]   next_written_line;
   logic         read_enable;
   logic [7:0]   read_line;
   logic [255:0] read_data_low;
@@ -147,6 +147,7 @@ module rohcd (
   logic [13:0]  row_limit;
   logic [1:0]   row_release;
   logic [1:0]   row_drop;
+  logic [1:0]   row_next_within_strip;
   logic [1:0]   row_empty;
 
   // Egress
@@ -351,7 +352,7 @@ module rohcd (
     .half_high(half_high),
     .half_end(half_end),
     .phase(phase),
-    .written_line(written_line),
+    .next_written_line(next_written_line),
     .read_enable(read_enable),
     .read_line(read_line),
     .read_data_low(read_data_low),
@@ -537,6 +538,7 @@ module rohcd (
     .header_digits(row_digits[11:0]),
     .header_limit(row_limit[6:0]),
     .header_release(row_release[0] || row_drop[0]),
+    .next_within_strip(row_next_within_strip[0]),
     .empty(row_empty[0])
   );
 
@@ -562,6 +564,7 @@ module rohcd (
     .header_digits(row_digits[23:12]),
     .header_limit(row_limit[13:7]),
     .header_release(row_release[1] || row_drop[1]),
+    .next_within_strip(row_next_within_strip[1]),
     .empty(row_empty[1])
   );
 
@@ -587,8 +590,9 @@ module rohcd (
     .row_limit(row_limit),
     .row_release(row_release),
     .row_drop(row_drop),
+    .row_next_within_strip(row_next_within_strip),
     .phase(phase),
-    .written_line(written_line),
+    .next_written_line(next_written_line),
     .read_enable(read_enable),
     .read_line(read_line),
     .free_line(free_line),

@@ -20,8 +20,9 @@ module rohcd_egress (
   input  logic [13:0]  row_limit,
   input  logic [1:0]   row_release,
   output logic [1:0]   row_drop,
+  input  logic [1:0]   row_next_within_strip,
   input  logic         phase,
-  input  logic [8:0]   written_line,
+  input  logic [8:0]   next_written_line,
   output logic         read_enable,
   output logic [7:0]   read_line,
   output logic [8:0]   free_line,
@@ -119,8 +120,10 @@ module rohcd_egress (
   logic        low_take;
   logic        high_take;
   logic [8:0]  read_pointer;
-  logic [8:0]  readable_lines;
-  logic        readable;
+  logic [8:0]  slot_pointer;
+  logic [8:0]  slot_lines;
+  logic        read_due;
+  logic        read_accept;
   logic [1:0]  chain_count;
   logic        read_pending;
   logic        jump;
@@ -270,9 +273,12 @@ module rohcd_egress (
   assign ready_open = !head_complete && !finished && low_ok && high_valid;
   assign ready_complete = head_complete && low_ok && (!high_needed || high_valid);
 
-  // Start a packet whose header is no longer than its stripped bytes one line on
+  // Start a packet whose header is no longer than its stripped bytes one line on. The skip can take
+  // the row's waiting record while the record before it still holds the row register, so that two
+  // such packets of one row issue 2 cycles apart.
   assign deliver = head_valid && (started || (record_valid && !record_drop));
-  assign skip = head_valid && !started && record_valid && !record_drop && before_first && !record_longer && !jump;
+  assign skip = head_valid && !started && before_first && !jump &&
+                (record_valid ? !record_drop && !record_longer : issued[row] && row_next_within_strip[row]);
   assign issue = deliver && !skip && (ready_open || ready_complete) && join_take && !jump;
   assign drop = head_valid && !started && record_valid && record_drop && head_complete && !jump;
   assign advance = !last || high_needed;
@@ -339,11 +345,24 @@ module rohcd_egress (
     end
   end
 
-  // Read the next written line in a read slot while the chain has room
-  assign readable_lines = written_line - read_pointer;
-  assign readable = readable_lines != 9'd0 && (!readable_lines[8] || readable_lines == 9'd256);
+  // Decide in each write slot whether the read slot after it reads a line, from the buffer's next
+  // written line and the pointer after a jump, so that the SRAMs' enable comes from a flop
+  assign slot_pointer = jump ? jump_line : read_pointer;
+  assign slot_lines = next_written_line - slot_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset_all) begin
+      read_due <= 1'b0;
+    end else begin
+      read_due <= !phase && slot_lines != 9'd0 && (!slot_lines[8] || slot_lines == 9'd256) && !drop;
+    end
+  end
+
+  // Keep the line only if the chain has room or pops a line in this cycle. A line that is not kept
+  // is read again in the next read slot, which keeps the issue decision off the SRAMs' enable.
   assign chain_count = 2'(low_valid) + 2'(high_valid) + 2'(landing_valid);
-  assign read_enable = phase && readable && chain_count != 2'd3 && !jump;
+  assign read_enable = read_due;
+  assign read_accept = read_due && (chain_count != 2'd3 || pop_line);
   assign read_line = read_pointer[7:0];
 
   always_ff @(posedge clk) begin
@@ -354,8 +373,8 @@ module rohcd_egress (
       read_pointer <= jump_line;
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_enable;
-      if (read_enable) begin
+      read_pending <= read_accept;
+      if (read_accept) begin
         read_pointer <= read_pointer + 9'd1;
       end
     end

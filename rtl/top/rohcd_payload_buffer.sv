@@ -10,7 +10,7 @@ module rohcd_payload_buffer (
   input  logic         half_high,
   input  logic         half_end,
   output logic         phase,
-  output logic [8:0]   written_line,
+  output logic [8:0]   next_written_line,
   input  logic         read_enable,
   input  logic [7:0]   read_line,
   output logic [255:0] read_data_low,
@@ -38,6 +38,7 @@ module rohcd_payload_buffer (
   logic [255:0] high_data;
   logic [255:0] high_data_n;
   logic [8:0]   high_line;
+  logic [8:0]   written_line;
   logic         low_enable;
   logic         high_enable;
   logic [7:0]   low_address;
@@ -100,15 +101,20 @@ module rohcd_payload_buffer (
   end
 
   // A line counts as written once its upper half, or the last half of its packet, is in
+  always_comb begin
+    next_written_line = written_line;
+    if (write_slot && low_valid && low_end) begin
+      next_written_line = low_line + 9'd1;
+    end else if (write_slot && high_valid) begin
+      next_written_line = high_line + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_all) begin
       written_line <= '0;
-    end else if (write_slot) begin
-      if (low_valid && low_end) begin
-        written_line <= low_line + 9'd1;
-      end else if (high_valid) begin
-        written_line <= high_line + 9'd1;
-      end
+    end else begin
+      written_line <= next_written_line;
     end
   end
 

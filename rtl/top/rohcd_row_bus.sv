@@ -21,6 +21,7 @@ module rohcd_row_bus (
   output logic [11:0]  header_digits,
   output logic [6:0]   header_limit,
   input  logic         header_release,
+  output logic         next_within_strip,
   output logic         empty
 );
 
@@ -34,6 +35,7 @@ module rohcd_row_bus (
   logic [5:0]   mux_len;
   logic [5:0]   mux_strip;
   logic [1:0]   mux_status;
+  logic         mux_within_strip;
   logic         mux_clk;
   logic         mux_valid_next;
   logic         move;
@@ -83,7 +85,13 @@ module rohcd_row_bus (
     mux_len <= (rebuilt_len[5:0] & {6{rebuilt_ready[0]}}) | (rebuilt_len[11:6] & {6{rebuilt_ready[1]}});
     mux_strip <= (rebuilt_strip[5:0] & {6{rebuilt_ready[0]}}) | (rebuilt_strip[11:6] & {6{rebuilt_ready[1]}});
     mux_status <= (rebuilt_status[1:0] & {2{rebuilt_ready[0]}}) | (rebuilt_status[3:2] & {2{rebuilt_ready[1]}});
+    mux_within_strip <= (rebuilt_ready[0] && rebuilt_len[5:0] <= rebuilt_strip[5:0]) ||
+                        (rebuilt_ready[1] && rebuilt_len[11:6] <= rebuilt_strip[11:6]);
   end
+
+  // Flag a waiting record that starts one line on, so that the egress can skip that line while the
+  // strip register still holds the record before it
+  assign next_within_strip = mux_valid && mux_within_strip && !mux_status[1];
 
   // Second strip register, which is the row's header at the egress
   assign move = mux_valid && (!header_valid || header_release);

@@ -28,17 +28,17 @@ global route (-115.8 ps of setup, +0.2 ps of hold at that estimate). The top's R
 `comp_ready` and `feedback_valid` and the `fb_ready` port off its enable and counter paths with two
 header slots in the ingress and registered flags, and run 25 takes it to global route at -78.5 ps of
 setup (TNS -2.3 ns) and -3.1 ps of hold, the misses now on scan and `fb_ready` port paths. The top has
-not been routed to the end or signed off since run 22, so neither floorplan fix is measured yet. A new
-bench run, `ir_row`, fails: 64-byte IR packets on the two lanes of one egress row leave 2.497 cycles
-apart against 2, as at every earlier commit (plan O3). Every miss stands in `signoff/pending` with its
-figure, and runs 22 to 25 give the causes found so far.
+not been routed to the end or signed off since run 22, so neither floorplan fix is measured yet. The
+egress now sends 64-byte IR packets from the two lanes of one egress row at one every 2 cycles (bench run
+`ir_row`, plan O3), with the payload SRAMs' read enable taken from a flop; no placed run has timed that
+change. Every miss stands in `signoff/pending` with its figure, and runs 22 to 25 give the causes found so far.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
-| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, and for back-to-back 64-byte IR packets over the four lanes; 2.497 for 64-byte IR packets on the two lanes of one egress row (open, plan O3, and at every earlier commit) | top bench `workload`, `ir_row`; `signoff --only bench` at 1a2455c |
+| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix) | top bench `workload`, `ir_row`; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized (20,186 before the header slots); 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9), 25 (1a2455c) |
@@ -53,7 +53,7 @@ figure, and runs 22 to 25 give the causes found so far.
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`); the rows under that rail are cut in run 23's floorplan, not yet measured | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 (d761ae9 netlist) |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top's checks stop on the failing `ir_row` run, and with that run left out the top reads 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only lock,design,bench,coverage,mutants` on 1a2455c with `ir_row` taken out of `designs/rohcd.json` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
 
