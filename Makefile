@@ -101,10 +101,11 @@ $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
 $(call final_rules,$(1),$(3),$(5))
 endef
 
-# The lane is finished from the post-route fixes on its timing ECO, the top from its routed database
+# The lane is finished from the post-route fixes on its timing ECO, the top from those on its routed database
 $(eval $(call postroute_rules,$(LANE_LEVEL),eco))
 $(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
-$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,route))
+$(eval $(call postroute_rules,$(TOP_LEVEL),route))
+$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,postroute))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own
 $(BUILD)/$(LANE_LEVEL)/views.key: $(BUILD)/$(LANE_LEVEL)/$(LANE_VIEW_STAGE).odb flow/views.tcl $(SESSION) $(call level_inputs,$(LANE_LEVEL)) FORCE

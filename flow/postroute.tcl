@@ -94,23 +94,27 @@ foreach {master_name dx dy} $macro_moves {
 }
 check_placement
 
-# Route every net again
+# Route every net again after a macro move
 # The detailed router does not route a few nets incrementally here: with the other nets' wires kept, it routed every
 # net again beside them (over 500,000 violations in its first pass), with their old guides or new ones.
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set routed_db $build_dir/$::env(POSTROUTE_FROM).odb
+if {[llength $macro_moves]} {
+  set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -congestion_report_file $build_dir/reports/postroute_congestion.rpt
+  detailed_route -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
+  set routed_db $build_dir/postroute_routed.odb
+  write_db $routed_db
 }
-global_route -congestion_report_file $build_dir/reports/postroute_congestion.rpt
-detailed_route -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
-write_db $build_dir/postroute_routed.odb
 
 # Time the new route from its SPEF
 # Extraction runs in a session of its own, since it drops the router's patches from the database it works on.
 set extraction [open $build_dir/postroute_extract.tcl w]
-puts $extraction "read_db $build_dir/postroute_routed.odb"
+puts $extraction "read_db $routed_db"
 puts $extraction "extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules"
 puts $extraction "write_spef $build_dir/postroute_routed.spef"
 close $extraction
@@ -183,6 +187,69 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   puts [format "postroute: round %d, %d paths under %.0f ps, %d cells to SLVT, %d taken back for hold, worst setup %.1f ps" \
     $round [llength $short] $swap_setup_margin [llength $round_swaps] $taken_back \
     [expr {[sta::worst_slack_scene $slow max] * 1e12}]]
+  if {[llength $round_swaps] == $taken_back} {
+    break
+  }
+}
+
+# Swap cells on hold-short paths to a slower flavour
+# The same footprints let the swap move no wire. A swap that leaves its cell under the setup floor at SS is taken back.
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L slower] && ![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R slower]} {
+    return NULL
+  }
+  foreach pattern $::dont_use {
+    if {[string match $pattern $slower]} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $slower]
+}
+
+set fast [sta::find_scene ff]
+set hold_swaps {}
+for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
+  set short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_swap_margin]
+  if {![llength $short]} {
+    break
+  }
+  set round_swaps {}
+  foreach path_end $short {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set slower [slower_master $inst]
+      if {$slower eq "NULL" || [dict exists $hold_swaps [$inst getName]]} {
+        continue
+      }
+      dict set hold_swaps [$inst getName] [[$inst getMaster] getName]
+      lappend round_swaps $inst
+      $inst swapMaster $slower
+    }
+  }
+
+  set taken_back 0
+  foreach inst $round_swaps {
+    set worst_setup 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst_setup} {
+        set worst_setup $slack
+      }
+    }
+    if {$worst_setup < $hold_swap_setup_floor} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $hold_swaps [$inst getName]]]
+      incr taken_back
+    }
+  }
+  puts [format "postroute: hold round %d, %d paths under %.0f ps, %d cells slower, %d taken back for setup, worst hold %.1f ps" \
+    $round [llength $short] $hold_swap_margin [llength $round_swaps] $taken_back \
+    [expr {[sta::worst_slack_scene $fast min] * 1e12}]]
   if {[llength $round_swaps] == $taken_back} {
     break
   }

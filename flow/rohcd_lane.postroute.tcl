@@ -11,3 +11,6 @@ set macro_moves {fakeram_256x64 0 -0.192}
 set swap_setup_margin 20
 set swap_rounds 6
 set swap_hold_floor 5
+
+# No hold swaps, since the lane meets hold after its ECO (run 21)
+set hold_swap_rounds 0
