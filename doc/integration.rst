@@ -138,6 +138,11 @@ port. Minimum delays are 0 ps from that mean. Every port is modelled with a
      - 2.0 ns
      - ``shift``
 
+In modes ``func`` and ``bist`` the test ports carry no data, since
+``scan_en`` is held at 0. The constraints time them there with a 0 ps external
+delay, against the whole period, only so that every chain end stays a timed
+endpoint. A lane's chains reach these ports through wires alone.
+
 The feedback budget is the longest because the downlink compressor is across
 the die. Every functional port is registered inside the block next to its pin.
 ``ring_in_*`` is sampled on ``ring_clk`` only, and the ring frame format and

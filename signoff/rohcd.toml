@@ -111,12 +111,13 @@ what = "constant_output"
 names = ["out_tuser[13]", "out_tuser[14]", "out_tuser[15]"]
 reason = "bits 15 to 13 of the egress packet information are reserved and driven 0"
 
-# test ports in the functional modes, held by case analysis or unregistered, timed against the ingress budget
+# test ports in the functional modes, where they carry no data: timed against the whole period, so that every chain
+# end stays a timed endpoint, and against their budgets in mode shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
