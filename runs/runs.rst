@@ -269,3 +269,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - not routed in detail
      - 6,312 (top's own cells)
+   * - 27
+     - rohcd
+     - da8e0d6
+     - floorplan to the first global route, on lane views with a pin slew limit (scratch build, 2 threads), stopped
+     - -4,368.1 (global-route estimate)
+     - -674,997.1
+     - -2,227.6 (estimate)
+     - 0
+     - not routed in detail
+     - 6,127 (top's own cells)

@@ -1,0 +1,88 @@
+===================================================
+Run 27: the top on lane views with a pin slew limit
+===================================================
+
+``make top-groute`` in a scratch build of da8e0d6 (the RTL of 1a2455c),
+with lane views that carry the cells' 320 ps slew limit on every pin
+(``flow/views.tcl`` from da8e0d6), run from the floorplan on 2 threads
+instead of the flow's 8 and 4. The lane views were written from the run-21
+lane database, so their arcs are those of run 25 and only the limit is new.
+The run was stopped in its repair on the global route. Its first global
+route was then repeated in a probe session that stopped after it, to read
+the route guides.
+
+Why
+---
+
+``write_timing_model`` writes no slew limit on a block's pins. Read with the
+new views, run 25's global route has 934 lane pins over the limit, up to
+1,496.6 ps at ``u_lane3/comp_packet_len[6]`` at SS, beside the 106 cell pins
+over it that the old views show. Neither the top's repair nor ``signoff``
+saw them.
+
+Result
+------
+
+.. list-table:: Stage estimates at SS (setup) and FF (hold)
+   :header-rows: 1
+
+   * - Stage
+     - Run 25, setup WNS / TNS (ps)
+     - Run 27, setup WNS / TNS (ps)
+     - Run 27, hold WNS (ps)
+   * - placement
+     - -111.0 / -261.5
+     - -39.9 / -114.6
+     - -3.6
+   * - clock tree
+     - -158.6 / -1,910.2
+     - -264.7 / -5,109.9
+     - +9.7
+   * - first global route
+     - -172.4 / -2,781.7
+     - -4,368.1 / -674,997.1
+     - -2,227.6
+
+Placement repaired 1,185 nets with 4,560 buffers (997 and 4,120 in run 25),
+and the first repair on placement estimates in the groute stage 249 nets with
+325 buffers (189 and 234). Through the clock tree the figures stay near run
+25's. The first global route then fails, as the design-wide limit of run 24
+did::
+
+    u_lane0/comp_data[131] (rohcd_lane)  1737.39 6105.48 -4368.09 (VIOLATED)
+
+The path starts at ``u_ingress.g_slot[0].word_n[131]_reg`` with 2,918.8 ps of
+clock network delay and a 4,858.8 ps slew at its clock pin. The route guides
+of the probe show why. The net ``comp_data[131]`` (4 pins, a 68.5 um box)
+has guides over 987.8 um, spread over M2 to M7, and the slot's gated clock
+leaf ``clknet_1_1__leaf_u_ingress.g_slot[0].u_slot_gate.gated_clk_split11``
+(11 pins, a 37.3 um box) has 889.8 um. 635 nets have guides over twice their
+box and 50 um, against 238 in run 25's global route, where the worst is a
+91-pin net at 281.6 um. Global routing reports no overflow, so it has
+routed round its congestion rather than through it.
+
+Of the 256 drivers of ``comp_data``, 175 stand in the west strip with the
+slot registers, 20 along the central channel over lanes 0 and 1, 47 at the
+crossing of the central and vertical channels and 14 at the east edge (run
+25: 177, 20, 51 and 8). A driver
+at the crossing takes the slot registers' wires along the central channel to
+it, beside the header bus that leaves it.
+
+Conclusion
+----------
+
+The slew limit cannot go into the top's build on this floorplan. The added
+buffers take the global route past a point at which it detours the header
+bus and the slots' clock nets by an order of magnitude. The views keep the
+limit (da8e0d6), so the next top build needs the congestion found first:
+the route-guide map of the crossing, and the place of the slot mux, which
+could be held with the slot registers in the west strip so that the
+central channel carries the header bus once. The pending row
+``lane_pin_slew`` stays open.
+
+Not done in this run
+--------------------
+
+No congestion map or picture was made from the probe database. The run used
+2 threads, so its placement differs from a build at the flow's thread count.
+The repair on the global route was not run to its end.
