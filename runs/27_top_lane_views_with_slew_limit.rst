@@ -61,6 +61,18 @@ box and 50 um, against 238 in run 25's global route, where the worst is a
 91-pin net at 281.6 um. Global routing reports no overflow, so it has
 routed round its congestion rather than through it.
 
+The guides of ``comp_data[131]`` show the detour. In run 25 the net runs on
+M4 along the central channel from x = 86 to 181 um. In run 27 its driver
+(``_23907_`` at (134.3, 167.8)) and its new buffer (``place12328`` at (133.0,
+188.9)) stand in the vertical channel on either side of the crossing, and
+the guides leave them up the vertical channel to the north strip, east along
+it to the east edge of lane 3 and down to the lane pins at x = 180.4 um, and
+down the vertical channel to the south strip. The central channel itself is
+not the limit. Its cuts carry fewer nets than in run 25 (317 against 434 at
+x = 100 um, 378 against 432 at x = 160 um, over M2 to M6), and no cell stands
+in it. The crossing, where the vertical channel's buffers meet the central
+channel, is where the nets fail to enter.
+
 Of the 256 drivers of ``comp_data``, 175 stand in the west strip with the
 slot registers, 20 along the central channel over lanes 0 and 1, 47 at the
 crossing of the central and vertical channels and 14 at the east edge (run
@@ -74,10 +86,10 @@ Conclusion
 The slew limit cannot go into the top's build on this floorplan. The added
 buffers take the global route past a point at which it detours the header
 bus and the slots' clock nets by an order of magnitude. The views keep the
-limit (da8e0d6), so the next top build needs the congestion found first:
-the route-guide map of the crossing, and the place of the slot mux, which
-could be held with the slot registers in the west strip so that the
-central channel carries the header bus once. The pending row
+limit (da8e0d6), so the next top build needs the crossing relieved first:
+fewer cells in the vertical channel's window beside the central channel,
+and the slot mux held with the slot registers in the west strip, so that the
+header bus enters the central channel from its west end. The pending row
 ``lane_pin_slew`` stays open.
 
 Not done in this run
