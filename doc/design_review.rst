@@ -611,8 +611,15 @@ another.
      - The interface description gives the causes as stalls of the ingress,
        says which beats need a header slot, when ``in_tready`` follows a
        stall and when the egress frees a packet's lines.
-     - no bench check of the exact cycles. The review's slot cases are not
-       in the bench.
+     - top ``registers``, its stalls behind a closed egress: with
+       ``in_tready`` at 0, exactly the two beats in the beat and skid
+       registers are accepted and uncounted, the cycle in which the ingress
+       takes a beat again, seen through ``rx_packets``, is the one before
+       ``in_tready`` rises, and a hold set inside a packet closes
+       ``in_tready`` in the cycle after its last beat. The fall of
+       ``in_tready`` against the start of a stall, the line count and the
+       review's slot cases other than ``ir_slot`` are not checked to the
+       cycle.
    * - DR53
      - 64-byte IR packets on lanes 0 and 2, which share one egress row, left
        at one every 2.5 cycles. The RTP IR's rebuilt header is shorter than
@@ -664,8 +671,10 @@ another.
      - low
      - The interface description and the specification give three cycles.
        The held terms already assumed three.
-     - no bench check of the cycle. The review's probe of the held rise
-       shows it.
+     - top ``registers``: held rises exactly from the second cycle after the
+       last output beat and the last record and the third after the last
+       input beat. The freed line's three cycles show at no port, and no
+       bench check reads them.
    * - DR57
      - Only ``fb_records`` had its delay from the ports stated. The ingress
        counters count a beat when the ingress takes it out of its input
@@ -674,13 +683,18 @@ another.
        definition of every first beat accepted. ``tx_packets`` counts from
        the third cycle after the last ``out_*`` transfer.
      - low
-     - The interface description gives every top counter's event and delay
-       in a table and defines the ingress counters by the beat that the
-       ingress takes. The ingress counted at that point before the header
+     - The interface description gives every top counter's event and delay in
+       a table and defines the ingress counters by the beat that the ingress
+       takes out of its beat register. Only the beat and skid registers hold
+       accepted beats that are not counted, and the held-beat register is not
+       an input register. The ingress counted at that point before the header
        slots were added, so the lag behind ``in_*`` is not new, and the
        registered count pulses of DR54 add one cycle.
-     - top ``registers`` bounds the counters between reads only. No bench
-       check of the exact delays.
+     - top ``registers``: every top counter except ``dropped`` includes its
+       event exactly from the stated cycle, including ``rx_packets`` for the
+       first beat taken after a stall. The read's own cycle is found from
+       ``rx_discard``, so a shift of every delay by the same number of cycles
+       would not show.
    * - DR58
      - The fix of DR53 as first given read a line in a read slot also when
        the line chain was full but popped a line in that cycle, so the issue

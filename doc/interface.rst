@@ -217,11 +217,23 @@ starts a new packet, the same rule as after a core reset. The rebuilt
 header's length fields come from ``in_tuser`` in both cases
 (``comp_packet_len`` = ``in_tuser`` - CID length, modulo 2^16).
 
-``in_tready`` is 1 unless the ingress stalls or is closed. A stall stops the
-ingress from taking beats out of its input registers, and ``in_tready`` falls
-once its held-beat register, beat register and skid register are full, so up
-to three beats can be accepted after the stall begins. It rises again in the
-cycle after the ingress takes a beat again. The ingress stalls when:
+The ingress has two input registers, the beat register and the skid register.
+The skid register takes an accepted beat only when the beat register is full
+and the ingress does not take its beat in that cycle. The ingress takes every
+beat out of the beat register, and that is the event that the ingress counters
+count (section Register ring). A beat of a packet that the ingress keeps goes
+on into the held-beat register, where it waits until its half can leave. The
+held-beat register is not an input register, so its beat is already counted.
+
+``in_tready`` is 1 unless the ingress stalls or is closed. The ingress stalls
+while the beat in the held-beat register cannot leave, and it then takes only
+beats that it drops or discards. ``in_tready`` falls in the cycle after the
+beat that fills the skid register is accepted. While a stall holds
+``in_tready`` at 0, the beat register and the skid register each hold one
+accepted beat that is neither taken nor counted. Up to three beats can be
+accepted after a stall's cause arises, because the held-beat register can
+still be empty then. ``in_tready`` rises again in the cycle after the ingress
+takes a beat again. The ingress stalls when:
 
 - a half that carries a header transfer finds no free header slot. The
   ingress holds the headers for the lanes in two slots, which it loads in
@@ -392,13 +404,13 @@ another read of the same counter between them.
 
 The top's counters lag their events as given below. A read made in the cycle
 given, or later, includes the event. The ingress counters count a beat when
-the ingress takes it out of its input registers, not when it is accepted on
+the ingress takes it out of its beat register, not when it is accepted on
 ``in_*``. Without a stall the ingress takes a beat in the cycle after its
 acceptance, so the beat is included from the fourth cycle after it was
-accepted. A beat accepted after a stall begins waits in the input registers
-(section Ingress) and is counted only after the stall ends, so a first beat
-can be on ``in_*`` and missing from ``rx_packets`` for as long as the stall
-lasts.
+accepted. The two beats that a stall leaves in the beat register and the skid
+register (section Ingress) are counted only after the stall ends, so a first
+beat can be on ``in_*`` and missing from ``rx_packets`` for as long as the
+stall lasts.
 
 .. list-table:: Top counter timing
    :header-rows: 1

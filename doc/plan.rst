@@ -833,9 +833,10 @@ head packet is still arriving. Such a packet may send a beat only when both
 lines under the beat are complete and the beat is not its last, so a long
 packet's beats leave while it still arrives.
 
-The ingress stops taking beats from its held-beat, beat and skid registers
-for any of these causes, and ``in_tready`` falls once those registers are
-full, up to three beats after the stall begins:
+The ingress stalls for any of these causes. The beat in its held-beat
+register then cannot leave, the beat and skid registers fill behind it, and
+``in_tready`` falls once they are full, up to three beats after the cause
+arises, since the held-beat register can still be empty then:
 
 - a half that carries a header transfer finds the slot due for loading
   still full (every first half carries one, and so does the second half of

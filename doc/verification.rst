@@ -220,7 +220,28 @@ block, the downlink compressor and the ring controller, each on its own clock.
    * - ``registers``
      - Counters at full packet rate, register access during traffic, the
        snapshot and shadow rules, the ID registers, and unknown addresses and
-       nodes.
+       nodes. Then single port events, each placed a chosen number of cycles
+       after a read frame starts at a ring edge of one fixed phase against
+       ``clk``. The cycle in which a read passes the top node shows at no
+       port, so the run finds it from beats between packets and
+       ``rx_discard``. Every other top counter except ``dropped`` must then
+       include its event exactly from the cycle in the interface
+       description's table, held must rise exactly from the second cycle
+       after the last output beat and the last record and the third after the
+       last input beat, and ``rx_packets`` must include the first beat taken
+       after a stall exactly from the second cycle after ``in_tready`` rises.
+       Each boundary is read at the two cycles on either side of it. With
+       ``in_tready`` at 0 in a stall, exactly the last two accepted beats,
+       those in the beat and skid registers, must be uncounted, and a hold
+       set inside a packet must close ``in_tready`` in the cycle after its
+       last beat. Last, with ``clk`` at 20 ns, ring frames come in pairs at
+       the minimum spacing, and every frame must be answered. A lone frame
+       after every second pair moves the 2-entry answer FIFO on by one
+       entry, so that pairs meet it at both parities of its pointers,
+       whatever number of frames came before. Then come twelve ring resets,
+       six with two frames sent before the reset and six with one, which the
+       reset always finds on the chain. Every frame sent after a reset must
+       be answered, and no answer to a frame from before it may follow.
      -
    * - ``errors``
      - Bad CIDs, packets too long by ``in_tuser`` and by ``in_tlast``, a

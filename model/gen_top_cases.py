@@ -83,6 +83,15 @@ class Scenario:
             check(result, expect, self.name, index)
         return result
 
+    def discard_beat(self):
+        """Send one full beat with in_tuser = 0 between packets, which the ingress discards."""
+        word = int.from_bytes(self.payload(IN_BYTES), "little")
+        word |= ((1 << IN_BYTES) - 1) << 256
+        word |= 1 << 304
+        word |= 0xFFFF << 312
+        self.ingress.append(word)
+        self.block.counters["rx_discard"] += 1
+
     def outcome(self, result):
         if result.drop:
             key = "drop " + result.drop
@@ -662,6 +671,40 @@ def registers(block):
     return scenario
 
 
+def port_timing(block):
+    """Single events that the bench places against counter and status reads.
+
+    After the contexts are set up come a one-beat packet with a bad CID, beats between packets,
+    one-beat packets with a bad CID, one-beat packets over 4,096 octets, IR packets whose record
+    and output beat are held back, UO-0 packets and IR packets that each come last behind a hold,
+    two-beat packets with a bad CID, and groups of one-beat UO-0 packets for lane 0 that run into
+    a stall.
+    """
+    scenario = Scenario("port_timing", block, 26)
+    flows = lane_flows(range(4), 2, first_context=24)
+    set_up(scenario, flows)
+    scenario.send(bad_cid(sized(scenario, flows[1].uo0, 20).data, False), expect={"drop": "bad_cid"})
+    for _ in range(16):
+        scenario.discard_beat()
+    for _ in range(8):
+        scenario.send(bad_cid(sized(scenario, flows[1].uo0, 20).data, False), expect={"drop": "bad_cid"})
+    for _ in range(4):
+        scenario.send(sized(scenario, flows[1].uo0, 20).data, declared=5000, expect={"drop": "too_long"})
+    for flow in flows[:4]:
+        step(scenario, flow)
+        scenario.send(sized(scenario, flow.ir, 60).data, expect={"feedback": ACK, "drop": ""})
+    for flow in flows[4:]:
+        normal(scenario, flow, "UO-0", 20, expect={"feedback": None, "drop": ""})
+    for flow in flows[:4]:
+        step(scenario, flow)
+        scenario.send(sized(scenario, flow.ir, 60).data, expect={"feedback": ACK, "drop": ""})
+    for _ in range(4):
+        scenario.send(bad_cid(sized(scenario, flows[1].uo0, 50).data, False), expect={"drop": "bad_cid"})
+    for index in range(5 * 24):
+        normal(scenario, flows[4 * (index % 2)], "UO-0", 20, expect={"feedback": None, "drop": ""})
+    return scenario
+
+
 def errors(block):
     scenario = Scenario("errors", block, 22)
     flows = lane_flows(range(4), 4, udp_every=2)
@@ -797,7 +840,9 @@ def main():
     scenarios.append(first.close())
     block.bist()
     scenarios.append(bist_post(block, flows).close())
-    scenarios.append(registers(Block()).close())
+    block = Block()
+    scenarios.append(registers(block).close())
+    scenarios.append(port_timing(block).close())
     scenarios.append(errors(Block()).close())
     scenarios.append(random_run(Block()).close())
     for scenario in scenarios:

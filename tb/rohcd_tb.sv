@@ -29,6 +29,15 @@ module rohcd_tb;
   localparam int HELD_RISE_CYCLES = 2;
   localparam int HELD_INPUT_CYCLES = 3;
 
+  // A top counter includes its event from this cycle after it. The ingress counts a beat when it
+  // takes it, which is the cycle after its acceptance unless the ingress stalls. While a stall
+  // keeps in_tready at 0, the beat and skid registers hold two accepted beats not yet taken.
+  localparam int COUNT_INGRESS_CYCLES = 3;
+  localparam int COUNT_TX_CYCLES = 3;
+  localparam int COUNT_FB_CYCLES = 2;
+  localparam int TAKE_CYCLES = 1;
+  localparam int STALL_WAITING_BEATS = 2;
+
   // Ring frame fields
   localparam logic [1:0] OP_PASS = 2'b00;
   localparam logic [1:0] OP_READ = 2'b01;
@@ -43,7 +52,11 @@ module rohcd_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_RX_PACKETS = 8'h10;
   localparam logic [7:0] REG_RX_DISCARD = 8'h14;
+  localparam logic [7:0] REG_TX_PACKETS = 8'h12;
+  localparam logic [7:0] REG_RX_TOO_LONG = 8'h15;
+  localparam logic [7:0] REG_RX_BAD_CID = 8'h16;
   localparam logic [7:0] REG_DROPPED = 8'h17;
+  localparam logic [7:0] REG_FB_RECORDS = 8'h18;
   localparam logic [15:0] TOP_ID = 16'h52C0;
   localparam logic [15:0] LANE_ID = 16'h52C1;
   localparam logic [15:0] CONTROL_HOLD = 16'h0001;
@@ -114,6 +127,13 @@ module rohcd_tb;
   longint last_out_cycle;
   longint last_fb_cycle;
   longint last_in_cycle;
+  bit     ready_after_in;
+  longint ready_rise_cycle;
+  bit     ready_before;
+  bit     rise_armed;
+  realtime clk_rise_time;
+  real    ring_phase;
+  bit     ring_phase_set;
 
   rohcd dut (
     .clk            (clk),
@@ -250,11 +270,28 @@ module rohcd_tb;
     last_out_cycle = 0;
     last_fb_cycle = 0;
     last_in_cycle = 0;
+    ready_after_in = 1'b0;
+    ready_rise_cycle = 0;
+    ready_before = 1'b0;
+    rise_armed = 1'b0;
+    clk_rise_time = 0.0;
+    ring_phase = 0.0;
+    ring_phase_set = 1'b0;
     errors = 0;
   end
 
-  // Note the cycles of the last input beat, output beat and feedback record
+  // Note the cycles of the last input beat, output beat and feedback record, the in_tready of the
+  // cycle after the last input beat, and the last cycle in which in_tready rose
   always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (cycle == last_in_cycle + 1) begin
+      ready_after_in = in_tready;
+    end
+    if (in_tready && !ready_before && rise_armed) begin
+      ready_rise_cycle = cycle;
+      rise_armed = 1'b0;
+    end
+    ready_before = in_tready;
     if (in_tvalid && in_tready) begin
       last_in_cycle = cycle;
     end
@@ -1593,11 +1630,13 @@ module rohcd_tb;
     $display("[%0d] %s: %0d of %0d frames answered", cycle, what, answered, count);
   endtask
 
-  // Send frames in pairs at the minimum spacing, a pause after each pair
+  // Send frames in pairs at the minimum spacing and a lone frame after every second pair, with a
+  // pause after each. The lone frames move the 2-entry answer FIFO on by one, so that pairs meet it
+  // at both parities of its pointers, whatever number of frames came before.
   task automatic send_pairs(input logic [15:0] base, input int count);
     for (int i = 0; i < count; i++) begin
       u_ring.send(tagged_head(i), base + 16'(i));
-      if (i % 2 == 1) begin
+      if (i % 5 == 1 || i % 5 == 3 || i % 5 == 4) begin
         ring_clocks(8);
         ring_clocks(40 + i % 7);
         #(0.3 * real'(i % 5));
@@ -1622,13 +1661,17 @@ module rohcd_tb;
     send_pairs(TAG_BEFORE, SLOW_FRAMES);
     judge_tagged("slow clk, frame pairs", TAG_BEFORE, SLOW_FRAMES, 0, 1'b1);
 
-    // A ring reset with one or two frames on the chain, then frames that must get their own answers
-    for (int round = 0; round < 6; round++) begin
+    // A ring reset with one or two frames on the chain, then frames that must get their own answers.
+    // The last six rounds send one frame before the reset. At this clk a frame stays about 280 ns on
+    // the chain, so the reset always finds that frame there, and only its answer may be dropped.
+    for (int round = 0; round < 12; round++) begin
       u_ring.replies.delete();
       u_ring.send(tagged_head(0), TAG_BEFORE);
-      u_ring.send(tagged_head(1), TAG_BEFORE + 16'd1);
-      ring_clocks(8 + round);
-      #(0.5 + 1.3 * real'(round));
+      if (round < 6) begin
+        u_ring.send(tagged_head(1), TAG_BEFORE + 16'd1);
+      end
+      ring_clocks(8 + round % 6);
+      #(0.5 + 1.3 * real'(round % 6));
       ring_rst_n = 1'b0;
       before_reset = u_ring.replies.size();
       ring_clocks(RING_RESET_MIN + 4);
@@ -1754,8 +1797,445 @@ module rohcd_tb;
       read_during_traffic("registers");
     join
     check_counts("registers", 0, COUNTS_ALL);
+    check_port_timing();
     slow_clock_frames();
     expect_register(NODE_TOP, REG_ID, 16'hFFFF, TOP_ID, "top ID after the slow clock");
+  endtask
+
+  // Exact cycles at the ports against register reads. A read returns the register of the cycle in
+  // which its frame passes the top node, which no port shows. Frames that start at ring edges of one
+  // phase against clk, with the bridge idle, pass the node the same number of cycles after they
+  // start, so the bench places each event a chosen number of cycles after a frame's start and sees
+  // whether the read includes it. Beats between packets give that offset, and every other stated
+  // delay must agree with it.
+  localparam int EVENT_BEAT = 0;
+  localparam int EVENT_OUT = 1;
+  localparam int EVENT_FB = 2;
+  localparam int EVENT_EGRESS_OPEN = 3;
+  localparam int TIMING_FIRST = 2;
+  localparam int TIMING_LAST = 64;
+  localparam int STALL_GROUPS = 5;
+  localparam int STALL_GROUP_PACKETS = 24;
+
+  int snapshot_offset;
+  int timing_misses;
+
+  // Drive one event in the given cycle: a beat offered on in_*, or one cycle of out_tready or
+  // fb_ready, or out_tready from then on
+  task automatic place_event(input int kind, input longint at);
+    @(negedge clk);
+    while (cycle < at - 1) begin
+      @(negedge clk);
+    end
+    if (cycle != at - 1) begin
+      fail($sformatf("event due in cycle %0d placed too late", at));
+    end
+    case (kind)
+      EVENT_BEAT:        u_ingress.enabled = 1'b1;
+      EVENT_OUT:         u_egress.ready_low = 1'b0;
+      EVENT_FB:          u_feedback.ready_low = 1'b0;
+      EVENT_EGRESS_OPEN: u_egress.ready_low = 1'b0;
+      default:           fail("no such event");
+    endcase
+    @(negedge clk);
+    case (kind)
+      EVENT_BEAT: u_ingress.enabled = 1'b0;
+      EVENT_OUT:  u_egress.ready_low = 1'b1;
+      EVENT_FB:   u_feedback.ready_low = 1'b1;
+      default:    ;
+    endcase
+  endtask
+
+  // Offer the next beat soon, outside any measurement
+  task automatic offer_beat();
+    longint at;
+    at = cycle + 2;
+    place_event(EVENT_BEAT, at);
+    clocks(2);
+    if (last_in_cycle != at) begin
+      fail($sformatf("beat offered in cycle %0d was not accepted then", at));
+    end
+  endtask
+
+  // Let whole packets in up to the given one, which stays out
+  task automatic admit_until(input int packet);
+    u_ingress.packet_limit = packet;
+    u_ingress.enabled = 1'b1;
+    for (int i = 0; i < 2000 && u_ingress.position < u_ingress.first_position[packet]; i++) begin
+      @(posedge clk);
+    end
+    u_ingress.enabled = 1'b0;
+    u_ingress.packet_limit = PACKETS;
+    if (u_ingress.position < u_ingress.first_position[packet]) begin
+      fail($sformatf("packets before %0d not accepted", packet));
+    end
+  endtask
+
+  // Read a top register with a frame that starts at a ring edge of the reference phase, and drive
+  // an event the given number of cycles after the frame's first beat is driven
+  task automatic timed_read(input logic [7:0] address, input int offset, input int kind,
+                            output logic [15:0] value, output longint start);
+    logic [15:0] head;
+    logic [15:0] reply0;
+    real phase;
+    int frames_before;
+    bit answered;
+    while (ring_busy) begin
+      @(posedge ring_clk);
+    end
+    ring_busy = 1'b1;
+    u_ring.replies.delete();
+
+    // Wait for a ring edge of the reference phase, at least the frame spacing after the last frame
+    forever begin
+      @(negedge ring_clk);
+      phase = $realtime + RING_PERIOD / 2.0 - clk_rise_time;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if (!ring_phase_set) begin
+        ring_phase = phase;
+        ring_phase_set = 1'b1;
+      end
+      if (u_ring.sending.size() == 0 && u_ring.ring_cycle + 1 - u_ring.last_start >= 4 &&
+          phase - ring_phase < 0.001 && ring_phase - phase < 0.001) begin
+        break;
+      end
+    end
+
+    head = frame_head(OP_READ, NODE_TOP, address);
+    frames_before = u_ring.frames_sent;
+    u_ring.send(head, 16'h0000);
+    wait (u_ring.frames_sent != frames_before);
+    start = cycle;
+    place_event(kind, start + offset);
+
+    answered = 1'b0;
+    value = '0;
+    for (int i = 0; i < 200 && !answered; i++) begin
+      @(posedge ring_clk);
+      if (u_ring.replies.size() != 0) begin
+        {reply0, value} = u_ring.replies.pop_front();
+        answered = 1'b1;
+      end
+    end
+    if (!answered || reply0 !== head) begin
+      fail($sformatf("timed read of register %h not answered as sent", address));
+    end
+    ring_busy = 1'b0;
+  endtask
+
+  // The cycle of the last event of a kind
+  function automatic longint event_cycle(input int kind);
+    case (kind)
+      EVENT_BEAT: return last_in_cycle;
+      EVENT_OUT:  return last_out_cycle;
+      EVENT_FB:   return last_fb_cycle;
+      default:    return ready_rise_cycle;
+    endcase
+  endfunction
+
+  // One counter read with its event the given number of cycles after the frame's start. The read
+  // must include the event exactly when offset <= due; a due below 0 only reports what was seen.
+  task automatic counter_sample(input string name, input logic [7:0] address, input int kind,
+                                input int offset, input int due, input logic [15:0] count_before,
+                                output bit included);
+    logic [15:0] value;
+    longint start;
+    string seen;
+    string stated;
+    timed_read(address, offset, kind, value, start);
+    if (event_cycle(kind) != start + offset) begin
+      fail($sformatf("%s: event in cycle %0d, planned for %0d", name, event_cycle(kind), start + offset));
+    end
+    included = value === count_before + 16'd1;
+    if (!included && value !== count_before) begin
+      fail($sformatf("%s reads %0d, expected %0d or %0d", name, value, count_before, count_before + 16'd1));
+    end
+    seen = included ? "included" : "not included";
+    stated = due < 0 ? "" : (offset <= due ? ", due" : ", not due");
+    $display("[%0d] %0s: event %0d cycles after the frame's start, %0s by the read%0s", cycle, name, offset, seen,
+             stated);
+    if (due >= 0 && included != (offset <= due)) begin
+      timing_misses++;
+      fail($sformatf("%s: event %0d cycles after the frame's start is %s, with the read's cycle %0d cycles after it",
+                     name, offset, seen, snapshot_offset - offset));
+    end
+  endtask
+
+  // Four reads around the stated delay, each with its own event, due at the first two
+  task automatic counter_delay(input string name, input logic [7:0] address, input int kind, input int delay,
+                               input logic [15:0] start_count, output logic [15:0] end_count);
+    bit included;
+    logic [15:0] count;
+    count = start_count;
+    for (int step = -1; step <= 2; step++) begin
+      counter_sample(name, address, kind, snapshot_offset - delay + step, snapshot_offset - delay, count, included);
+      count = count + 16'd1;
+    end
+    end_count = count;
+  endtask
+
+  // Status read with a port event the given number of cycles after the frame's start; held must
+  // read 1 exactly when offset <= due
+  task automatic held_sample(input string name, input int kind, input int offset, input int due);
+    logic [15:0] value;
+    longint start;
+    timed_read(REG_STATUS, offset, kind, value, start);
+    if (event_cycle(kind) != start + offset) begin
+      fail($sformatf("%s: event in cycle %0d, planned for %0d", name, event_cycle(kind), start + offset));
+    end
+    $display("[%0d] held with %s %0d cycles after the frame's start: %b, %0s", cycle, name, offset, value[0],
+             offset <= due ? "due" : "not due");
+    if (value[0] !== (offset <= due)) begin
+      timing_misses++;
+      fail($sformatf("held with %s %0d cycles after the frame's start reads %b, expected %b", name, offset,
+                     value[0], offset <= due));
+    end
+  endtask
+
+  // First beats among the scenario's beats before the given position
+  function automatic int first_beats_before(input int position);
+    int firsts;
+    firsts = 0;
+    for (int beat = 0; beat < position; beat++) begin
+      firsts += u_ingress.is_first(beat) ? 1 : 0;
+    end
+    return firsts;
+  endfunction
+
+  task automatic check_port_timing();
+    logic [15:0] rx_packets;
+    logic [15:0] tx_packets;
+    logic [15:0] rx_discard;
+    logic [15:0] rx_too_long;
+    logic [15:0] rx_bad_cid;
+    logic [15:0] fb_records;
+    logic [15:0] stall_count;
+    logic [15:0] value;
+    bit rise_due;
+    longint start;
+    bit included;
+    int low;
+    int high;
+    int middle;
+    int packet;
+    int waiting;
+    int stalled;
+    int taken;
+    int rise_delay;
+    int offset;
+    timing_misses = 0;
+    $display("[%0d] port timing: counter and held delays from single port events", cycle);
+    reg_read(NODE_TOP, REG_RX_PACKETS, rx_packets);
+    reg_read(NODE_TOP, REG_TX_PACKETS, tx_packets);
+    reg_read(NODE_TOP, REG_RX_DISCARD, rx_discard);
+    reg_read(NODE_TOP, REG_RX_TOO_LONG, rx_too_long);
+    reg_read(NODE_TOP, REG_RX_BAD_CID, rx_bad_cid);
+    reg_read(NODE_TOP, REG_FB_RECORDS, fb_records);
+
+    // Set up the contexts with the ports open, then close the egress and the feedback port
+    u_ingress.load(case_path("port_timing", "in"));
+    u_egress.load(case_path("port_timing", "out"));
+    u_feedback.load(case_path("port_timing", "fb"));
+    admit_until(8);
+    wait_packets_out(8, 0, 20000);
+    wait_quiet(24, 20000);
+    rx_packets += 16'd8;
+    tx_packets += 16'd8;
+    fb_records += 16'd8;
+    u_egress.ready_low = 1'b1;
+    u_feedback.ready_low = 1'b1;
+
+    // Find the frame's offset from beats between packets, which the ingress takes in the cycle
+    // after their acceptance
+    while (u_ingress.is_first(u_ingress.position)) begin
+      offer_beat();
+      rx_packets += 16'd1;
+      rx_bad_cid += 16'd1;
+    end
+    snapshot_offset = -1;
+    counter_sample("rx_discard", REG_RX_DISCARD, EVENT_BEAT, TIMING_FIRST, -1, rx_discard, included);
+    rx_discard += 16'd1;
+    if (!included) begin
+      fail("rx_discard does not include a beat from long before the read");
+    end
+    counter_sample("rx_discard", REG_RX_DISCARD, EVENT_BEAT, TIMING_LAST, -1, rx_discard, included);
+    rx_discard += 16'd1;
+    if (included) begin
+      fail("rx_discard includes a beat from long after the read");
+    end
+    low = TIMING_FIRST;
+    high = TIMING_LAST;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      counter_sample("rx_discard", REG_RX_DISCARD, EVENT_BEAT, middle, -1, rx_discard, included);
+      rx_discard += 16'd1;
+      if (included) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    snapshot_offset = low + TAKE_CYCLES + COUNT_INGRESS_CYCLES;
+    $display("[%0d] port timing: a read passes the top node %0d cycles after its frame's start", cycle,
+             snapshot_offset);
+    counter_delay("rx_discard", REG_RX_DISCARD, EVENT_BEAT, TAKE_CYCLES + COUNT_INGRESS_CYCLES, rx_discard, rx_discard);
+    while (!u_ingress.is_first(u_ingress.position)) begin
+      offer_beat();
+      rx_discard += 16'd1;
+    end
+
+    // First beats of one-beat packets with a bad CID, then of one-beat packets over 4,096 octets
+    counter_delay("rx_packets", REG_RX_PACKETS, EVENT_BEAT, TAKE_CYCLES + COUNT_INGRESS_CYCLES, rx_packets, rx_packets);
+    rx_bad_cid += 16'd4;
+    counter_delay("rx_bad_cid", REG_RX_BAD_CID, EVENT_BEAT, TAKE_CYCLES + COUNT_INGRESS_CYCLES, rx_bad_cid, rx_bad_cid);
+    rx_packets += 16'd4;
+    counter_delay("rx_too_long", REG_RX_TOO_LONG, EVENT_BEAT, TAKE_CYCLES + COUNT_INGRESS_CYCLES, rx_too_long,
+                  rx_too_long);
+    rx_packets += 16'd4;
+
+    // Output beats and records of IR packets, which wait until the bench takes them one at a time
+    packet = int'(u_ingress.index_of(u_ingress.position));
+    admit_until(packet + 4);
+    rx_packets += 16'd4;
+    clocks(100);
+    if (!out_tvalid || !fb_valid) begin
+      fail("no output beat and record wait for the counter timing");
+    end
+    counter_delay("tx_packets", REG_TX_PACKETS, EVENT_OUT, COUNT_TX_CYCLES, tx_packets, tx_packets);
+    counter_delay("fb_records", REG_FB_RECORDS, EVENT_FB, COUNT_FB_CYCLES, fb_records, fb_records);
+    if (timing_misses == 0) begin
+      $display("[%0d] port timing: every counter but dropped includes its event from the stated cycle", cycle);
+    end
+
+    // Held with a UO-0 packet's output beat last in the block
+    u_feedback.ready_low = 1'b0;
+    for (int step = -1; step <= 2; step++) begin
+      offer_beat();
+      for (int i = 0; i < 400 && !out_tvalid; i++) begin
+        @(posedge clk);
+      end
+      reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+      clocks(8);
+      held_sample("the last output beat", EVENT_OUT, snapshot_offset - HELD_RISE_CYCLES + step,
+                  snapshot_offset - HELD_RISE_CYCLES);
+      reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    end
+    rx_packets += 16'd4;
+    tx_packets += 16'd4;
+
+    // Held with an IR packet's record last
+    u_egress.ready_low = 1'b0;
+    u_feedback.ready_low = 1'b1;
+    for (int step = -1; step <= 2; step++) begin
+      packet = int'(u_ingress.index_of(u_ingress.position));
+      admit_until(packet + 1);
+      for (int i = 0; i < 400 && !(fb_valid && u_egress.position >= u_egress.position_of(packet + 1)); i++) begin
+        @(posedge clk);
+      end
+      reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+      clocks(8);
+      held_sample("the last feedback record", EVENT_FB, snapshot_offset - HELD_RISE_CYCLES + step,
+                  snapshot_offset - HELD_RISE_CYCLES);
+      reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    end
+    rx_packets += 16'd4;
+    tx_packets += 16'd4;
+    fb_records += 16'd4;
+    u_feedback.ready_low = 1'b0;
+
+    // Held with the last beat of a two-beat packet with a bad CID, set while the packet is open.
+    // The hold closes in_tready in the cycle after that beat.
+    for (int step = -1; step <= 2; step++) begin
+      offer_beat();
+      reg_write(NODE_TOP, REG_CONTROL, CONTROL_HOLD);
+      clocks(8);
+      if (in_tready !== 1'b1) begin
+        fail("the hold closed in_tready inside a packet");
+      end
+      held_sample("the last input beat", EVENT_BEAT, snapshot_offset - HELD_INPUT_CYCLES + step,
+                  snapshot_offset - HELD_INPUT_CYCLES);
+      if (ready_after_in !== 1'b0) begin
+        timing_misses++;
+        fail("in_tready is not 0 in the cycle after the last beat of a packet under the hold");
+      end
+      reg_write(NODE_TOP, REG_CONTROL, 16'h0000);
+    end
+    rx_packets += 16'd4;
+    rx_bad_cid += 16'd4;
+
+    // Stalls of one-beat packets behind the closed egress. While in_tready is 0 the beat and skid
+    // registers hold accepted beats that the ingress has not taken, and the held-beat register
+    // holds one that it has taken and counted. The ingress takes a beat again in the cycle before
+    // in_tready rises, so rx_packets includes it from the second cycle after the rise.
+    u_egress.ready_low = 1'b1;
+    rise_delay = 0;
+    for (int group = 0; group < STALL_GROUPS; group++) begin
+      packet = int'(u_ingress.index_of(u_ingress.position));
+      u_ingress.packet_limit = packet + STALL_GROUP_PACKETS;
+      u_ingress.enabled = 1'b1;
+      stalled = 0;
+      for (int i = 0; i < 4000 && stalled < 40; i++) begin
+        @(posedge clk);
+        stalled = (in_tvalid && !in_tready) ? stalled + 1 : 0;
+      end
+      if (stalled < 40) begin
+        fail($sformatf("stall group %0d: the ingress never stalled", group));
+      end
+      taken = first_beats_before(u_ingress.position) - first_beats_before(u_ingress.first_position[packet]);
+      reg_read(NODE_TOP, REG_RX_PACKETS, stall_count);
+      waiting = int'(rx_packets + 16'(taken) - stall_count);
+      $display("[%0d] stall group %0d: %0d beats accepted, %0d of them not counted with in_tready at 0", cycle,
+               group, taken, waiting);
+      if (waiting != STALL_WAITING_BEATS) begin
+        fail($sformatf("stall group %0d: rx_packets reads %0d with in_tready at 0, %0d accepted beats not counted",
+                       group, stall_count, waiting));
+      end
+
+      // Open the egress well after the read first, to learn the rise's delay, then around the due cycle
+      offset = group == 0 ? snapshot_offset + 8 :
+               snapshot_offset - COUNT_INGRESS_CYCLES + TAKE_CYCLES - rise_delay + group - 2;
+      offset = offset < TIMING_FIRST ? TIMING_FIRST : offset;
+      rise_armed = 1'b1;
+      timed_read(REG_RX_PACKETS, offset, EVENT_EGRESS_OPEN, value, start);
+      if (rise_armed || ready_rise_cycle <= start + offset) begin
+        fail($sformatf("stall group %0d: in_tready did not rise after the egress opened", group));
+      end
+      if (group == 0) begin
+        rise_delay = int'(ready_rise_cycle - start - offset);
+      end
+      waiting = int'(value - stall_count);
+      included = waiting > 0;
+      rise_due = ready_rise_cycle - start <= snapshot_offset - COUNT_INGRESS_CYCLES + TAKE_CYCLES;
+      $display("[%0d] stall group %0d: in_tready rose %0d cycles after the frame's start, the first beat taken %0s by the read, %0s",
+               cycle, group, ready_rise_cycle - start, included ? "included" : "not included",
+               rise_due ? "due" : "not due");
+
+      // The earliest rise is one cycle before the due one, so the read includes at most the beats that waited
+      if (waiting < 0 || waiting > STALL_WAITING_BEATS) begin
+        fail($sformatf("stall group %0d: rx_packets reads %0d after the stall and %0d during it", group, value,
+                       stall_count));
+      end
+      if (included != rise_due) begin
+        timing_misses++;
+        fail($sformatf("stall group %0d: in_tready rose %0d cycles after the frame's start and the read %0s the first beat taken",
+                       group, ready_rise_cycle - start, included ? "includes" : "does not include"));
+      end
+
+      // Let the group through before the next one
+      u_egress.ready_low = 1'b0;
+      wait_packets_out(packet + STALL_GROUP_PACKETS, 0, 20000);
+      rx_packets += 16'(first_beats_before(u_ingress.position) - first_beats_before(u_ingress.first_position[packet]));
+      u_egress.ready_low = 1'b1;
+    end
+
+    // Let the rest through and compare the counts with the model's
+    u_egress.ready_low = 1'b0;
+    u_feedback.ready_low = 1'b0;
+    u_ingress.packet_limit = PACKETS;
+    u_ingress.enabled = 1'b1;
+    scenario_finish("port_timing", 20000);
+    check_counts("port_timing", 0, COUNTS_ALL);
+    $display("[%0d] port timing: %0d exact-cycle misses", cycle, timing_misses);
   endtask
 
   task automatic run_errors();
