@@ -139,9 +139,8 @@ port. Minimum delays are 0 ps from that mean. Every port is modelled with a
      - ``shift``
 
 In modes ``func`` and ``bist`` the test ports carry no data, since
-``scan_en`` is held at 0. The constraints time them there with a 0 ps external
-delay, against the whole period, only so that every chain end stays a timed
-endpoint. A lane's chains reach these ports through wires alone.
+``scan_en`` is held at 0. The constraints time them there with a nominal
+100 ps external delay, only so that every chain end stays a timed endpoint. A lane's chains reach these ports through wires alone.
 
 The feedback budget is the longest because the downlink compressor is across
 the die. Every functional port is registered inside the block next to its pin.

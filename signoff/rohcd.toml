@@ -111,13 +111,13 @@ what = "constant_output"
 names = ["out_tuser[13]", "out_tuser[14]", "out_tuser[15]"]
 reason = "bits 15 to 13 of the egress packet information are reserved and driven 0"
 
-# test ports in the functional modes, where they carry no data: timed against the whole period, so that every chain
-# end stays a timed endpoint, and against their budgets in mode shift
+# test ports in the functional modes, where they carry no data: a nominal 100 ps outside, so that every chain end
+# stays a timed endpoint; their budgets are those of mode shift
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -76,8 +76,9 @@ set_max_delay 4450 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_c
 
 # test ports, south edge; chain 7 runs on ring_clk
 # The test ports carry no data in modes func and bist, where scan_en is held at 0, and their budgets are those of
-# mode shift. Here they get the whole period, only so that every chain end stays a timed endpoint. A lane's chains
-# join these ports through wires alone, over up to 373 um from lane 3, which a functional budget cannot serve.
+# mode shift. Here they get a nominal 100 ps outside, only so that every chain end stays a timed endpoint, since
+# sign-off asks for an external delay above 0. A lane's chains join these ports through wires alone, over up to
+# 373 um from lane 3, which a functional budget cannot serve.
 set core_chains {}
 for {set chain 0} {$chain < 40} {incr chain} {
   if {$chain != 7} {
@@ -86,9 +87,9 @@ for {set chain 0} {$chain < 40} {incr chain} {
 }
 set core_scan_in [get_ports [concat scan_mode [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$ring_outside -max 3200 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
