@@ -269,6 +269,16 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - not routed in detail
      - 6,312 (top's own cells)
+   * - 26
+     - rohcd
+     - 1a2455c RTL, b7815f1 flow
+     - routed, post-route swaps, GDS and a full signoff run (SIGNOFF FAIL)
+     - -118.9 (signoff)
+     - -858.2
+     - -32.8 (signoff)
+     - 0
+     - 0 routing markers; DRC passes
+     - 6,074 (top's own cells, signoff)
    * - 27
      - rohcd
      - da8e0d6

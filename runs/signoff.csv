@@ -1,21 +1,23 @@
 name,figure,value
+rohcd,bench_ir_packet_interval_cycles,2
+rohcd,bench_ir_slot_fifth_beat_wait_cycles,3
 rohcd,bench_latency_cycles,20
 rohcd,bench_packet_interval_cycles,2
 rohcd,bench_storm_end_ns,2135
 rohcd,bench_storm_start_ns,738
-rohcd,cell_area_um2,5525
+rohcd,cell_area_um2,6074.16
 rohcd,core_area_um2,107817
 rohcd,die_area_um2,109241
 rohcd,excepted_endpoints,963
 rohcd,exceptions,16
-rohcd,hold_slack_ns,-0.181786
+rohcd,hold_slack_ns,-0.032755
 rohcd,max_delays_ns,15.7
 rohcd,period_ns,1.25
-rohcd,power_mw,114.403
-rohcd,setup_slack_ns,-0.401339
-rohcd,synth_cells,20179
-rohcd,timed_endpoints,56845
-rohcd,wire_length_um,900460
+rohcd,power_mw,116.782
+rohcd,setup_slack_ns,-0.118882
+rohcd,synth_cells,20922
+rohcd,timed_endpoints,59427
+rohcd,wire_length_um,857898
 rohcd_lane,bench_header_interval_cycles,4
 rohcd_lane,bench_storm_header_interval_cycles,8
 rohcd_lane,cell_area_um2,5592.36

@@ -9,7 +9,7 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd routed, supply grid hidden (run 22)](runs/pictures/rohcd_final.png)
+![rohcd routed, supply grid hidden (run 26)](runs/pictures/rohcd_final.png)
 
 The routed block: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
@@ -19,19 +19,17 @@ east edge.
 **Status: the lane is signed off, the block is not.** The RTL, the specification, both benches and
 the protocol models are in place. The lane is routed to GDS by `make` through a timing ECO and its
 post-route fixes (run 19), and its full `signoff` run (run 21) ends in SIGNOFF PASS, with 0.17 ps of
-setup margin at SS. The top is now routed to GDS by `make` as well (run 22), with one router marker
-left, and its first full `signoff` run passes LVS, DRC, crossings, equivalence, gate-level simulation
-and power. It stays open on timing (-401.3 ps of setup at SS, -181.8 ps of hold), clock skew and slew,
-electrical limits, that router marker and a 34.7% VSS drop on one row of the south strip. Run 23
-mends the floorplan behind the marker and the drop, and run 24 repairs the top a second time on its own
-global route (-115.8 ps of setup, +0.2 ps of hold at that estimate). The top's RTL then took the lanes'
-`comp_ready` and `feedback_valid` and the `fb_ready` port off its enable and counter paths with two
-header slots in the ingress and registered flags, and run 25 takes it to global route at -78.5 ps of
-setup (TNS -2.3 ns) and -3.1 ps of hold, the misses now on scan and `fb_ready` port paths. The top has
-not been routed to the end or signed off since run 22, so neither floorplan fix is measured yet. The
-egress now sends 64-byte IR packets from the two lanes of one egress row at one every 2 cycles (bench run
-`ir_row`, plan O3), with the payload SRAMs' read enable taken from a flop; no placed run has timed that
-change. Every miss stands in `signoff/pending` with its figure, and runs 22 to 25 give the causes found so far.
+setup margin at SS. The top is routed to GDS by `make` with two header slots in its ingress (run 26):
+its detailed route ends with no violation, and its full `signoff` run passes DRC, LVS, routing, IR
+drop (VDD 1.55%, VSS 0.90%), equivalence, crossings, power and the level check. It stays open on
+setup (-118.9 ps at SS on 29 endpoints, the egress's ready path to lane 3), hold (-32.8 ps at FF on
+scan paths), port-register skew and clock-pin slew, and 319 pins over the slew limit. Since that
+layout, the egress sends 64-byte IR packets from the two lanes of one egress row at one every 2
+cycles (bench run `ir_row`, plan O3) with the payload SRAMs' read enable taken from a flop, the test
+ports carry a nominal budget in the functional modes, and the lanes' timing views carry their pins'
+320 ps slew limit. The top has not been rebuilt on these: with the slew limit its first global route
+detours the header bus round the lanes (run 27). Every miss stands in `signoff/pending` with its
+figure, and runs 22 to 27 give the causes found so far.
 
 ## Targets and results
 
@@ -41,18 +39,18 @@ change. Every miss stands in `signoff/pending` with its figure, and runs 22 to 2
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix) | top bench `workload`, `ir_row`; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized (20,186 before the header slots); 43,527 routed (run 22), 7,623 of them hold buffers | runs 05, 20 (14a4dfd), 22 (d761ae9), 25 (1a2455c) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -401.3 ps in `signoff` (TNS -31.5 ns, 203 endpoints), also in the flat session of both levels; top at global route: -78.5 ps (TNS -2.3 ns, flow estimate) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 22 (signoff on 1f3a2e4), 25 (1a2455c) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -48.5 ps in mode func, -181.8 ps on `scan_en` in mode shift (`signoff`), -66.2 ps flat at FF; top at global route: -3.1 ps (flow estimate) | runs 21 (c6c9ab0), 22 (1f3a2e4), 25 (1a2455c) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix; 49,555 routed with taps (run 26), 3,854 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -118.9 ps in `signoff` (TNS -858.2 ps, 29 endpoints, `out_tready` to `rebuilt_ready[3]_reg`), -130.7 ps in the flat session of both levels | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 26 (signoff on the 1a2455c RTL) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -32.8 ps at FF in every mode on scan paths into the ring bridge (`signoff`, 122 endpoints in func), -40.0 ps flat at FF | runs 21 (c6c9ab0), 26 (signoff on the 1a2455c RTL) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.08 (318.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 13 (37be22e) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 5.99 um | run 13 (37be22e) |
-| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.8% routed | runs 19 (14a4dfd), 22 (d761ae9) |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top's registers at 649.3 ps mean, lanes at 666.4 ps (flow's estimate, late of the window); routed, port registers up to 238.4 ps from their mean in `signoff` | runs 21 (c6c9ab0), 20 (14a4dfd), 22 (1f3a2e4) |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel with FastRoute on the clock tree; central channel 451 of 501 tracks at its fullest cut (90%, over the 75% a strip may use), south strip 393 of 692, clock channel 244 of 248 vertical; run 23: central 450 of 501, clock channel 246 of 249 | runs 22 (d761ae9), 23 (d531fc1) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed: VSS 34.7% on one south-strip row whose rail misses the M5 straps, VDD 1.52%; per lane instance at most 1.20% at 1.25 times storm power (`make ir-instances`); the rows under that rail are cut in run 23's floorplan, not yet measured | runs 21 (c6c9ab0), 22 (1f3a2e4), 23 (d531fc1) |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists | `make netlist-bist-top`, run 22 (d761ae9 netlist) |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 22 (d761ae9 netlist) |
+| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.7% routed after the post-route swaps | runs 19 (14a4dfd), 26 |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top routed: clk sinks 394.0 to 766.9 ps flat at SS (skew 372.9 ps, `make check-clock-flat`), port registers up to 272.6 ps from their mean in `signoff` | runs 21 (c6c9ab0), 26 |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 437 of 501 tracks at its fullest cut (87%, over the 75% a strip may use), clock channel 236 of 243 vertical; the detailed route ends with no violation; with the lanes' pin slew limit the first global route detours the header bus round the lanes (run 27) | runs 25 (1a2455c), 26, 27 |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.55%, VSS 0.90% at 116.8 mW (estimate); per lane instance at most 1.21% at 1.25 times storm power (`make ir-instances`, u_lane2 VSS) | runs 21 (c6c9ab0), 26 |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 26 netlist |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 26 netlist |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
