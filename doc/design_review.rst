@@ -710,7 +710,7 @@ another.
        flop), and 192 ps (4 cells) from the egress's read flop. The issue
        decision ends at the read pointer, at 982 ps (21 cells).
      - top ``ir_row`` and every other top run. The paths are from the
-       synthesized top. No placed run has measured them.
+       synthesized top. In the global route of run 28 the enable keeps 649.5 ps of slack (placement estimate).
 
 Protocol models
 ===============

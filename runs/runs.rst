@@ -289,3 +289,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - not routed in detail
      - 6,127 (top's own cells)
+   * - 28
+     - rohcd
+     - ead4c7c
+     - synthesis to global route with the O3 fix and the test ports off the functional budget (scratch build, 2 threads)
+     - -0.8 (global-route estimate)
+     - -0.8
+     - -36.0 (estimate)
+     - 0
+     - not routed in detail
+     - 6,300 (top's own cells)

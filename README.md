@@ -27,9 +27,10 @@ scan paths), port-register skew and clock-pin slew, and 319 pins over the slew l
 layout, the egress sends 64-byte IR packets from the two lanes of one egress row at one every 2
 cycles (bench run `ir_row`, plan O3) with the payload SRAMs' read enable taken from a flop, the test
 ports carry a nominal budget in the functional modes, and the lanes' timing views carry their pins'
-320 ps slew limit. The top has not been rebuilt on these: with the slew limit its first global route
-detours the header bus round the lanes (run 27). Every miss stands in `signoff/pending` with its
-figure, and runs 22 to 27 give the causes found so far.
+320 ps slew limit. The top has not been routed on these: on the old views the new RTL and budgets
+reach global route at -0.8 ps of setup and -36.0 ps of hold (run 28, a scratch build), while with the
+slew limit the first global route detours the header bus round the lanes (run 27). Every miss stands in
+`signoff/pending` with its figure, and runs 22 to 28 give the causes found so far.
 
 ## Targets and results
 
