@@ -71,7 +71,25 @@ down the vertical channel to the south strip. The central channel itself is
 not the limit. Its cuts carry fewer nets than in run 25 (317 against 434 at
 x = 100 um, 378 against 432 at x = 160 um, over M2 to M6), and no cell stands
 in it. The crossing, where the vertical channel's buffers meet the central
-channel, is where the nets fail to enter.
+channel, is where the nets fail to enter. The vertical channel's rows next to
+it hold about 130 more cells on each side than in run 25, and the nets with
+guides there grow accordingly:
+
+.. list-table:: Cells and nets with guides near the crossing (fill, decap and taps left out)
+   :header-rows: 1
+
+   * - Region (um)
+     - Run 25 cells / nets
+     - Run 27 cells / nets
+   * - vertical channel, y 140 to 166
+     - 257 / 430
+     - 386 / 543
+   * - crossing, x 128 to 138, y 166 to 185
+     - 176 / 813
+     - 182 / 701
+   * - vertical channel, y 185 to 210
+     - 266 / 411
+     - 394 / 635
 
 Of the 256 drivers of ``comp_data``, 175 stand in the west strip with the
 slot registers, 20 along the central channel over lanes 0 and 1, 47 at the
