@@ -573,7 +573,8 @@ The two header slots were not reviewed again after the fix.
 A second review of the changed plan worked its cases through the held flag,
 the causes of ``in_tready`` = 0 and the egress rate on one row. The top's
 global route of run 24 added one timing path to the list, and the fix of DR53
-another.
+another. A fresh review of the fix's changed text found DR59 to DR62, with
+probes of its own on the top bench.
 
 .. list-table::
    :header-rows: 1
@@ -711,6 +712,51 @@ another.
        decision ends at the read pointer, at 982 ps (21 cells).
      - top ``ir_row`` and every other top run. The paths are from the
        synthesized top. In the global route of run 28 the enable keeps 649.5 ps of slack (placement estimate).
+   * - DR59
+     - The changed text claimed the 2-cycle rate for any traffic of one row
+       with RTP IR packets. When a row's 64-byte RTP IR packets alternate
+       with 64-byte UO-0 packets on the row's other lane, the IR can start
+       its skip only after the UO's second beat, and the next UO waits for
+       the row register's release: 2.498 cycles a packet (2.506 at the
+       input). Over two rows the same traffic runs at 1.996.
+     - medium
+     - Open (specification, open point O4). The interface description now
+       says where the rate does not hold.
+     - no bench check. The review's probe (a generated ``ir_row`` case, one
+       row, IR and UO alternating) shows it; the bench's ``ir_row`` run
+       sends IR packets only.
+   * - DR60
+     - A packet that the egress drops costs about 6 cycles: the jump after
+       the drop throws away the lines already read for the next packet and
+       reads them again. 64-byte UO-0 packets alternating with 64-byte
+       packets that a lane rejects run at 8 cycles a pair against 4.
+     - medium
+     - Open (specification, open point O5). The review did not run the RTL
+       before the O3 fix, which also blocked the read in a jump cycle.
+     - no bench check. The review's probe shows it on either row.
+   * - DR61
+     - The text said that at most three beats are accepted after a stall's
+       cause arises, and that a beat accepted after a stall begins is
+       counted only once the stall ends. Beats that the ingress drops or
+       discards (a bad CID, for example) are taken and counted during the
+       stall, so more are accepted and some are counted at once.
+     - low
+     - The interface description and the specification now limit the three
+       beats and the late count to beats that the ingress keeps.
+     - no bench check of a stall with dropped beats. The review derived the
+       case from the RTL and did not simulate it.
+   * - DR62
+     - The specification said that every functional port is registered next
+       to its pin. The ready inputs ``out_tready`` and ``fb_ready`` feed the
+       egress's issue decision and the feedback builder's pop directly, so
+       their paths start from the 500 and 680 ps outside delays. The O3
+       fix's path from the issue decision to the read pointer (982 ps on the
+       synthesized top) starts there too.
+     - low
+     - The specification and the integration notes now name the two ready
+       inputs as unregistered.
+     - run 26: the worst setup path in ``signoff`` runs from ``out_tready``
+       to ``rebuilt_ready[3]_reg`` (-118.9 ps).
 
 Protocol models
 ===============

@@ -143,7 +143,9 @@ In modes ``func`` and ``bist`` the test ports carry no data, since
 100 ps external delay, only so that every chain end stays a timed endpoint. A lane's chains reach these ports through wires alone.
 
 The feedback budget is the longest because the downlink compressor is across
-the die. Every functional port is registered inside the block next to its pin.
+the die. Every functional port is registered inside the block next to its pin,
+except the ready inputs ``out_tready`` and ``fb_ready``, which reach the
+egress's and the feedback builder's decisions in the cycle in which they arrive.
 ``ring_in_*`` is sampled on ``ring_clk`` only, and the ring frame format and
 spacing are in the interface description.
 

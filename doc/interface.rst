@@ -230,9 +230,11 @@ while the beat in the held-beat register cannot leave, and it then takes only
 beats that it drops or discards. ``in_tready`` falls in the cycle after the
 beat that fills the skid register is accepted. While a stall holds
 ``in_tready`` at 0, the beat register and the skid register each hold one
-accepted beat that is neither taken nor counted. Up to three beats can be
-accepted after a stall's cause arises, because the held-beat register can
-still be empty then. ``in_tready`` rises again in the cycle after the ingress
+accepted beat that is neither taken nor counted. Up to three beats that the
+ingress keeps can be accepted after a stall's cause arises, because the
+held-beat register can still be empty then. Beats that it drops or discards
+are taken and counted during the stall, so more beats in all can be accepted
+before ``in_tready`` falls. ``in_tready`` rises again in the cycle after the ingress
 takes a beat again. The ingress stalls when:
 
 - a half that carries a header transfer finds no free header slot. The
@@ -272,8 +274,11 @@ reset. Bytes outside ``out_tkeep`` are undefined.
 While ``out_tready`` stays high and the lanes deliver one 64-byte packet every
 2 cycles, the egress sends them at that rate. This holds also when consecutive
 packets come from the two lanes of one row (lanes 0 and 2, or 1 and 3), and
-for RTP IR packets, whose rebuilt header is shorter than their compressed
-header.
+for a stream of RTP IR packets, whose rebuilt header is shorter than their
+compressed header. It does not hold when a row's packets alternate between an
+RTP IR and a packet of two output beats, which leave at one every 2.5 cycles,
+or when kept packets alternate with packets that the egress drops, which
+cost about 6 cycles each (specification, open points O4 and O5).
 
 .. list-table:: ``out_tuser``
    :header-rows: 1

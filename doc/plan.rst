@@ -835,8 +835,10 @@ packet's beats leave while it still arrives.
 
 The ingress stalls for any of these causes. The beat in its held-beat
 register then cannot leave, the beat and skid registers fill behind it, and
-``in_tready`` falls once they are full, up to three beats after the cause
-arises, since the held-beat register can still be empty then:
+``in_tready`` falls once they are full, up to three kept beats after the cause
+arises, since the held-beat register can still be empty then. Beats that the
+ingress drops or discards are still taken during the stall and do not count
+towards the three:
 
 - a half that carries a header transfer finds the slot due for loading
   still full (every first half carries one, and so does the second half of
@@ -976,8 +978,9 @@ it. The ingress registers its pulses when it takes a beat out of its input
 registers, and ``rx_packets``, ``rx_discard``, ``rx_too_long`` and
 ``rx_bad_cid`` include the beat from the third cycle after that. Measured from
 ``in_*``, these counters lag by one more cycle when the ingress does not stall,
-and a beat accepted after a stall begins is counted only once the stall has
-ended. The ingress counted at the same point before the header slots were
+and a kept beat accepted after a stall begins is counted only once the stall
+has ended (beats that the ingress drops or discards are taken and counted
+during the stall). The ingress counted at the same point before the header slots were
 added, so that lag is not new, and the registered pulses add only their own
 cycle. The interface description gives the delays as a table (section
 Register ring).
@@ -1675,8 +1678,12 @@ hold at the top's input registers would fail by about 570 ps. At 1.25 ns and
      - 7,965 ps
 
 Every port of an interface, ready signals included, has that interface's
-delay. Every functional port of both levels is registered next to its pin, so
-the paths inside the block are short, and the port registers sit at 560 to
+delay. Every functional port of both levels is registered next to its pin, except
+the top's ready inputs ``out_tready`` and ``fb_ready``. Those enter the
+egress's issue decision and the feedback builder's pop in the cycle in which
+they arrive, as an AXI4-Stream ready does, so their paths start from the
+interface's outside delay (the worst setup path of run 26 runs from
+``out_tready`` to ``rebuilt_ready[3]_reg``). The port registers sit at 560 to
 600 ps, in line with the neighbours.
 
 A lane port is one end of a register-to-register path whose other end is in
@@ -1847,7 +1854,27 @@ Limits and open points
        368 ps (6 cells, from the slot phase flop). The egress's own part is
        192 ps (4 cells) from its read flop. The issue decision now ends at
        the read pointer, at 982 ps (21 cells), which is below the egress's
-       worst path of 1,113 ps. In the global route of run 28 the enable keeps 649.5 ps of slack.
+       worst path of 1,113 ps. In the global route of run 28 the enable keeps
+       649.5 ps of slack. The 538 ps given for the same path before the fix
+       was measured without the 5% derates of the functional constraints.
+       The rate holds for a stream of RTP IR packets on one row, but not
+       for every mix (O4).
+   * - O4
+     - When a row's packets alternate between a 64-byte RTP IR and a packet
+       of two output beats (a 64-byte UO-0 on the other lane of the row),
+       the block sends one packet every 2.5 cycles (2.498 in a review probe).
+       The IR can start its skip only after the packet before has issued its
+       last beat, so it skips a cycle late, and the next packet of the row
+       then waits for the row register's release. The same traffic over two
+       rows runs at 1.996. No bench run covers it.
+   * - O5
+     - A packet that the egress drops (rebuilt status 2 or 3) costs about 6
+       cycles. The jump after the drop throws away the lines already read
+       for the next packet and reads them again, so 64-byte kept packets
+       alternating with dropped ones run at 8 cycles a pair against 4 (a
+       review probe, on either row). The review did not run the RTL before
+       the O3 fix, which blocked the read in a jump cycle in the same way.
+       No bench run covers it.
 
 Size summary
 ============

@@ -37,7 +37,7 @@ slew limit the first global route detours the header bus round the lanes (run 27
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
-| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix) | top bench `workload`, `ir_row`; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
+| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix); open in review probes: 2.498 when a row's RTP IR packets alternate with two-beat packets, 8 cycles a pair when kept packets alternate with dropped ones (plan O4, O5) | top bench `workload`, `ir_row`; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix; 49,555 routed with taps (run 26), 3,854 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL) |
