@@ -222,7 +222,8 @@ module rohcd_ingress (
   assign low_block = !half_high && low_recent && phase;
 
   // Count the lines in use from the last cycle's difference and line step, so that only an increment
-  // stands in front of the enables. The freed lines show one cycle later, which errs on the full side.
+  // stands in front of the enables. A line that the egress frees shows here three cycles later (line
+  // base, its copy here, the count), which errs on the full side.
   assign lines_used = lines_base + {8'b0, low_recent};
   assign full_block = !half_high && lines_used[8];
   assign start_block = held_first && (!tag_space || order_full[cid[0]]);
