@@ -1432,7 +1432,15 @@ clock-tree database stopped with an edge usage of 65535 (GRT-0228 or
 GRT-0229). An incremental route is opened only around the moves and the
 legalizer, and the cells of the first repair are held with the others. A
 full global route after that repair gave back most of its gain in run 23.
-The detailed route follows the stage's guides in a stage of its own.
+The detailed route follows the stage's guides in a stage of its own. After
+it, the top keeps every wire and only swaps cell flavours, which share
+footprints and pins: cells on paths short of 10 ps of setup go to SLVT, and
+cells on hold-short paths go to a slower flavour where setup keeps 20 ps
+(``flow/postroute.tcl`` with ``flow/rohcd.postroute.tcl``). A buffer added
+after the route would need the nets round it routed again, and the detailed
+router, started on a routed database, routed every net a second time beside
+its kept wires in the lane's ECO and post-route stages (``flow/eco.tcl``,
+``flow/postroute.tcl``).
 
 Orientations and pins
 ---------------------
