@@ -160,7 +160,8 @@ The project's own checks
    * - ``make check-timing-flat``
      - func at SS: -130.7 ps setup at 69 endpoints, -15.1 ps hold at 1;
        func at FF: -40.0 ps hold at 695 endpoints; shift at SS: -15.1 ps
-       hold at 1; shift at FF: -42.8 ps hold at 721 endpoints; fails
+       hold at 1; shift at FF: -42.8 ps hold at 721 endpoints; bist as func;
+       fails
    * - ``make check-clock-flat``
      - clk sinks 394.0 to 766.9 ps at SS (skew 372.9 ps), port registers'
        mean 666.7 ps, lane pins at 403.1 to 404.7 ps; fails
@@ -199,6 +200,5 @@ Not done in this run
 --------------------
 
 No ECO with delay cells or clock buffers was tried on the routed top, so the
-hold misses and the early clock of ``rebuilt_ready[3]_reg`` stand. The flat
-session of mode bist was not read. The layout carries the RTL of 1a2455c, so
+hold misses and the early clock of ``rebuilt_ready[3]_reg`` stand. The layout carries the RTL of 1a2455c, so
 no netlist of the O3 fix has been simulated or signed off.
