@@ -91,6 +91,14 @@ guides there grow accordingly:
      - 266 / 411
      - 394 / 635
 
+The cells come from placement, not from the repair in the groute stage.
+A global route straight on each clock-tree database, with no repair before
+it, reads -4,265.7 ps of setup on run 27's and -180.9 ps on run 25's. At
+the clock tree the windows beside the crossing already hold 381 and 384
+cells in run 27 against 215 and 240 in run 25 (same regions as the table),
+so the buffers that placement's repair added for the lane pins' slew are the
+ones that fill them.
+
 Of the 256 drivers of ``comp_data``, 175 stand in the west strip with the
 slot registers, 20 along the central channel over lanes 0 and 1, 47 at the
 crossing of the central and vertical channels and 14 at the east edge (run
@@ -105,14 +113,17 @@ The slew limit cannot go into the top's build on this floorplan. The added
 buffers take the global route past a point at which it detours the header
 bus and the slots' clock nets by an order of magnitude. The views keep the
 limit (da8e0d6), so the next top build needs the crossing relieved first:
-fewer cells in the vertical channel's window beside the central channel,
-and the slot mux held with the slot registers in the west strip, so that the
-header bus enters the central channel from its west end. The pending row
+placement's slew buffers for the header bus kept out of the vertical
+channel's window beside the central channel, and the slot mux held with the
+slot registers in the west strip, so that the header bus enters the central
+channel from its west end. The pending row
 ``lane_pin_slew`` stays open.
 
 Not done in this run
 --------------------
 
-No congestion map or picture was made from the probe database. The run used
+No congestion map or picture was made from the probe databases, and the
+global routes straight on the clock-tree databases ran in probe sessions on
+2 threads with the scripts of this run. The run used
 2 threads, so its placement differs from a build at the flow's thread count.
 The repair on the global route was not run to its end.
