@@ -37,7 +37,7 @@ slew limit the first global route detours the header bus round the lanes (run 27
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lane header rate | one header every 4 cycles | 4.00 cycles (first pass), 8.00 in a repair storm with 2 decoders | lane bench `back_to_back`, `storm_workload`; `make ci` in a clean clone at 7423fdd |
-| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix); open in review probes: 2.498 when a row's RTP IR packets alternate with two-beat packets, 8 cycles a pair when kept packets alternate with dropped ones (plan O4, O5) | top bench `workload`, `ir_row`; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
+| Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, and for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix); open in review probes: 2.498 when a row's RTP IR packets alternate with two-beat packets, 8 cycles a pair when kept packets alternate with dropped ones (plan O4, O5) | top bench `workload`, `ir_row`, `make ci` in a clean clone at 5f7ce73; review probes for the open cases |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
 | Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix; 49,555 routed with taps (run 26), 3,854 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL) |
@@ -52,7 +52,7 @@ slew limit the first global route detours the header bus round the lanes (run 27
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.55%, VSS 0.90% at 116.8 mW (estimate); per lane instance at most 1.21% at 1.25 times storm power (`make ir-instances`, u_lane2 VSS) | runs 21 (c6c9ab0), 26 |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 26 netlist |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 26 netlist |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` at 7423fdd; `signoff --only lock,design,bench,coverage,mutants` on the RTL of the O3 fix |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at 5f7ce73 |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
 
