@@ -23,7 +23,8 @@ setup margin at SS. The top is routed to GDS by `make` with two header slots in 
 its detailed route ends with no violation, and its full `signoff` run passes DRC, LVS, routing, IR
 drop (VDD 1.55%, VSS 0.90%), equivalence, crossings, power and the level check. It stays open on
 setup (-118.9 ps at SS on 29 endpoints, the egress's ready path to lane 3), hold (-32.8 ps at FF on
-scan paths), port-register skew and clock-pin slew, and 319 pins over the slew limit. Since that
+scan paths), port-register skew and clock-pin slew, and 319 pins over the slew limit, and it ends in
+SIGNOFF FAIL (run 26 lists every item). Since that
 layout, the egress sends 64-byte IR packets from the two lanes of one egress row at one every 2
 cycles (bench run `ir_row`, plan O3) with the payload SRAMs' read enable taken from a flop, the test
 ports carry a nominal budget in the functional modes, and the lanes' timing views carry their pins'
