@@ -34,6 +34,17 @@ LANE_COUNTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19, 0x1
 FEEDBACK_MASK = (1 << 64) - 1
 
 
+def ingress_word(chunk, declared, last, index, flags=0):
+    """One ingress line: tdata, tkeep, in_tuser, tlast, the packet index and the flags."""
+    word = int.from_bytes(chunk, "little")
+    word |= ((1 << len(chunk)) - 1) << 256
+    word |= declared << 288
+    word |= int(last) << 304
+    word |= index << 312
+    word |= flags << 328
+    return word
+
+
 class Scenario:
     """Ingress beats, expected egress beats, feedback records and counts of one scenario."""
 
@@ -64,13 +75,8 @@ class Scenario:
         count = max(1, (len(data) + IN_BYTES - 1) // IN_BYTES)
         for beat in range(count):
             chunk = data[beat * IN_BYTES:(beat + 1) * IN_BYTES]
-            word = int.from_bytes(chunk, "little")
-            word |= ((1 << len(chunk)) - 1) << 256
-            word |= (declared if beat == 0 else 0) << 288
-            word |= (1 if last and beat == count - 1 else 0) << 304
-            word |= index << 312
-            word |= (flags if beat == 0 else 0) << 328
-            self.ingress.append(word)
+            self.ingress.append(ingress_word(chunk, declared if beat == 0 else 0,
+                                             last and beat == count - 1, index, flags if beat == 0 else 0))
         if result.egress is not None:
             for beat in result.egress.beats():
                 word = beat.tdata | (beat.tkeep << 512) | (beat.tuser << 576) | (beat.tlast << 592)
@@ -85,11 +91,7 @@ class Scenario:
 
     def discard_beat(self):
         """Send one full beat with in_tuser = 0 between packets, which the ingress discards."""
-        word = int.from_bytes(self.payload(IN_BYTES), "little")
-        word |= ((1 << IN_BYTES) - 1) << 256
-        word |= 1 << 304
-        word |= 0xFFFF << 312
-        self.ingress.append(word)
+        self.ingress.append(ingress_word(self.payload(IN_BYTES), 0, True, 0xFFFF))
         self.block.counters["rx_discard"] += 1
 
     def outcome(self, result):
