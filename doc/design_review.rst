@@ -897,8 +897,15 @@ probes of its own on the top bench.
      - ``scripts/check_floorplan.py`` does not check the regions, so a
        region that moves or loses its cells would pass.
      - low
-     - Open.
-     - none
+     - The check now takes each of the top's three regions: one box and a
+       group of its name, the members against the flow's own selection (with
+       the planned counts), every member inside the box, and the box where
+       the flow draws it. All pass on run 31's placement. Cells that
+       placement, repair or the tree add are told apart by their names
+       alone (a prefix and a serial number, or a clock gate's ``_split``
+       copy).
+     - ``scripts/check_floorplan_selftest.sh rohcd`` (six planted region
+       faults, each failed)
    * - DR78
      - With rows across the whole 10 um clock channel, placement put the
        top's register node in the window: 565 and 483 cells at placement,

@@ -29,6 +29,28 @@ CORNER_DISTANCE = 5.0
 CHAIN_BALANCE = 0.10
 EDGE_TOLERANCE = 0.01
 
+# Placement regions of the top and the cells the flow puts in them
+HEADER_REGION_WIDTH = 16.0
+HEADER_REGION_HEIGHT = 30.0
+HEADER_MUX_CELLS = 296
+HEADER_SLOT_FLOPS = 592
+HEADER_SLOT_GATES = 2
+HEAD_GROUP_REGISTERS = 16
+STAGING_REGION_WIDTH = 7.0
+STAGING_REGION_TOP = 95.0
+STAGING_REGISTERS = 512
+REGION_TOLERANCE = 0.1
+HEADER_PATTERN = re.compile(r"^u_ingress\.(g_slot\\\[[0-9]\\\]\.(word_n\\\[[0-9]+\\\]_reg|u_slot_gate\..*)"
+                            r"|head_group\\\[[0-9]+\\\]_reg)$")
+STAGING_PATTERN = re.compile(r"^u_buffer\.(low|high)_data_n\\\[[0-9]+\\\]_reg$")
+STAGING_PREFIX = re.compile(r"^u_buffer\.(low|high)_data_n\\\[")
+SEQUENTIAL_MASTER = re.compile(r"^(DFF|SDF|ICG|DLL|DHL)")
+
+# Cells that placement, repair and the clock tree add after the regions are set join no group.
+# OpenROAD names its own by a lower-case prefix and a serial number (place123, hold45), which no
+# synthesized name has, and the clock gate split appends _split1 and up to the gate's name.
+ADDED_CELL = re.compile(r"^[a-z_]+[0-9]+$|_split[0-9]+$")
+
 LEVELS = {
     "rohcd_lane": {
         "aspect_max": 2.0,
@@ -37,6 +59,7 @@ LEVELS = {
         "scan_ports": 8,
         "chain_clocks": ["clk"] * 8,
         "async_inputs": [],
+        "regions": [],
         "pin_sides": [
             (["comp_*"], "north"),
             (["rebuilt_*", "feedback_*", "reg_*", "scan_*"], "south"),
@@ -55,6 +78,7 @@ LEVELS = {
         "scan_ports": 40,
         "chain_clocks": ["clk"] * 7 + ["ring_clk"],
         "async_inputs": ["rst_n", "ring_rst_n"],
+        "regions": ["payload_mux", "header_slots", "payload_staging"],
         "pin_sides": [
             (["in_*"], "west"),
             (["out_*"], "east"),
@@ -615,6 +639,236 @@ def check_pin_sides(report, level, facts):
     report.note(f"{supply} supply ports not judged")
 
 
+def region_selections(facts, netlist):
+    insts = netlist.insts
+    masters = facts["masters"]
+
+    def sequential(index):
+        master = insts[index]["master"]
+        return masters[master]["type"] == "BLOCK" or SEQUENTIAL_MASTER.match(master) is not None
+
+    # Trace the payload mux back from the staging registers to the registers before it
+    mux = set()
+    mux_added = set()
+    visited = set()
+    pending = [inst["pins"].get("D") for inst in insts if STAGING_PREFIX.match(inst["name"])]
+    while pending:
+        driver = netlist.driver.get(pending.pop())
+        if driver is None or driver[0] != "inst" or driver[1] in visited or sequential(driver[1]):
+            continue
+        index = driver[1]
+        visited.add(index)
+        if ADDED_CELL.search(insts[index]["name"]):
+            mux_added.add(insts[index]["name"])
+        else:
+            mux.add(insts[index]["name"])
+        inputs, _ = signal_terms(masters[insts[index]["master"]])
+        pending.extend(insts[index]["pins"].get(term) for term in inputs)
+
+    # Find the AND-OR cells that drive the header bus at u_lane0's pins, behind any repair buffers
+    bus_mux = set()
+    bus_added = set()
+    lane = next((index for index, inst in enumerate(insts) if inst["name"] == "u_lane0"), None)
+    if lane is not None:
+        terms = masters[insts[lane]["master"]]["terms"]
+        for term, net in insts[lane]["pins"].items():
+            if not term.startswith("comp_") or terms.get(term, {}).get("dir") != "INPUT":
+                continue
+            driver = netlist.driver.get(net)
+            while (driver is not None and driver[0] == "inst" and netlist.kinds[driver[1]] == "pass"
+                   and ADDED_CELL.search(insts[driver[1]]["name"])):
+                bus_added.add(insts[driver[1]]["name"])
+                driver = netlist.driver.get(insts[driver[1]]["pins"].get(netlist.pass_through(driver[1])[0]))
+            if driver is not None and driver[0] == "inst" and insts[driver[1]]["master"].startswith("AO22"):
+                bus_mux.add(insts[driver[1]]["name"])
+
+    header = {inst["name"] for inst in insts if HEADER_PATTERN.match(inst["name"])}
+    header_added = {name for name in header if ADDED_CELL.search(name)} | bus_added
+    header -= header_added
+    slot_flops = {name for name in header if name.endswith("_reg") and ".g_slot" in name}
+    slot_gates = {name for name in header if ".u_slot_gate." in name}
+    head_group = header - slot_flops - slot_gates
+    staging = {inst["name"] for inst in insts if STAGING_PATTERN.match(inst["name"])}
+    return {
+        "payload_mux": (mux, [("mux cells", len(mux), None)], mux_added),
+        "header_slots": (header | bus_mux, [("bus mux cells", len(bus_mux), HEADER_MUX_CELLS),
+                                            ("slot flops", len(slot_flops), HEADER_SLOT_FLOPS),
+                                            ("slot gates", len(slot_gates), HEADER_SLOT_GATES),
+                                            ("head group registers", len(head_group), HEAD_GROUP_REGISTERS)],
+                         header_added),
+        "payload_staging": (staging, [("staging registers", len(staging), STAGING_REGISTERS)], set()),
+    }
+
+
+def planned_region_boxes(facts, settings):
+    # Return each region's box as the flow draws it, or the reason it cannot be drawn
+    core = facts["core"]
+    lanes = {inst["name"]: inst["box"] for inst in facts["insts"] if inst["name"] in ("u_lane0", "u_lane1")}
+    payload = sorted((inst["box"] for inst in facts["insts"] if inst["master"] == "fakeram7_256x256"),
+                     key=lambda box: box[1])
+    boxes = {}
+    if len(lanes) == 2:
+        middle = (lanes["u_lane0"][3] + lanes["u_lane1"][1]) / 2
+        boxes["header_slots"] = [core[0], middle - HEADER_REGION_HEIGHT / 2,
+                                 core[0] + HEADER_REGION_WIDTH, middle + HEADER_REGION_HEIGHT / 2]
+    else:
+        boxes["header_slots"] = "u_lane0 or u_lane1 is missing"
+    try:
+        halo = float(settings.get("macro_halo"))
+    except (TypeError, ValueError):
+        halo = None
+    if not payload:
+        boxes["payload_staging"] = "no payload SRAM found"
+    elif halo is None:
+        boxes["payload_staging"] = f"macro_halo {settings.get('macro_halo')} is not a number"
+    else:
+        lower = payload[0]
+        boxes["payload_staging"] = [lower[2] + halo, lower[1], lower[2] + halo + STAGING_REGION_WIDTH,
+                                    STAGING_REGION_TOP]
+    try:
+        top = float(settings.get("mux_region_top"))
+    except (TypeError, ValueError):
+        top = None
+    if "u_lane0" not in lanes:
+        boxes["payload_mux"] = "u_lane0 is missing"
+    elif top is None:
+        boxes["payload_mux"] = f"mux_region_top {settings.get('mux_region_top')} is not a number"
+    else:
+        boxes["payload_mux"] = [core[0], core[1], lanes["u_lane0"][0], top]
+    return boxes
+
+
+def format_box(box):
+    return f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})"
+
+
+def inside(inner, outer):
+    return (inner[0] >= outer[0] - 1e-6 and inner[1] >= outer[1] - 1e-6
+            and inner[2] <= outer[2] + 1e-6 and inner[3] <= outer[3] + 1e-6)
+
+
+def check_regions(report, level, facts, settings):
+    report.section("placement regions")
+    planned = LEVELS[level]["regions"]
+    regions = {region["name"]: region for region in facts["regions"]}
+    groups = {}
+    for group in facts["groups"]:
+        groups.setdefault(group["name"], []).append(group)
+    unplanned = sorted((set(regions) | set(groups)) - set(planned))
+    if not planned:
+        if unplanned:
+            report.item(False, "region/unplanned", f"{level} plans no region, and the database holds "
+                        f"{', '.join(unplanned)}")
+        else:
+            report.note(f"{level} plans no placement region, and the database holds none")
+        return
+    report.item(not unplanned, "region/unplanned",
+                f"{len(regions)} regions and {len(facts['groups'])} groups, "
+                f"{'beyond the plan: ' + ', '.join(unplanned) if unplanned else 'none beyond the plan'}")
+
+    netlist = Netlist(facts)
+    by_name = {inst["name"]: inst for inst in facts["insts"]}
+    selections = region_selections(facts, netlist)
+    planned_boxes = planned_region_boxes(facts, settings)
+    for name in planned:
+        region = regions.get(name)
+        named_groups = groups.get(name, [])
+        group = named_groups[0] if len(named_groups) == 1 else None
+
+        # Check that the region has one box and its own group
+        problems = []
+        if region is not None and len(region["boxes"]) != 1:
+            problems.append("planned with one box")
+        if not named_groups:
+            problems.append("no group")
+        elif group is None:
+            problems.append(f"{len(named_groups)} groups")
+        elif group["region"] != name:
+            problems.append(f"the group belongs to region {group['region']}")
+        boxes = region["boxes"] if region else []
+        detail = (f"{region['type'].lower()} region, {len(boxes)} box{'es' if len(boxes) != 1 else ''}"
+                  if region else "no region")
+        if group is not None:
+            detail += f", group {name} of {len(group['members'])} cells"
+        if problems:
+            detail += "; " + ", ".join(problems)
+        report.item(region is not None and not problems, f"region/{name}/group", detail)
+
+        # Compare the members with the cells that the flow's rules select
+        expected, counts, added = selections[name]
+        members = set(group["members"]) if group else set()
+        region_cells = set(region["insts"]) if region else set()
+        missing = sorted(expected - members)
+        stray = sorted((members | region_cells) - expected)
+        wrong_counts = [f"{label} {found}, plan {plan}" for label, found, plan in counts
+                        if plan is not None and found != plan]
+        detail = f"{len(members)} members, the flow selects " + ", ".join(
+            f"{found} {label}" for label, found, plan in counts)
+        if group is None:
+            detail += "; no single group to judge"
+        if missing:
+            detail += f"; {len(missing)} missing from the group, first {missing[0]}"
+        if stray:
+            detail += f"; {len(stray)} not selected by the flow, first {stray[0]}"
+        if wrong_counts:
+            detail += "; " + ", ".join(wrong_counts)
+        report.item(group is not None and not missing and not stray and not wrong_counts,
+                    f"region/{name}/members", detail)
+
+        # Check that every member is placed inside the region
+        outside = []
+        member_area = 0.0
+        for member in sorted(members | region_cells):
+            inst = by_name.get(member)
+            if inst is None:
+                outside.append(f"{member} is not in the block")
+                continue
+            member_area += area(inst["box"])
+            if inst["status"] not in ("PLACED", "LOCKED", "FIRM", "COVER"):
+                outside.append(f"{member} is {inst['status']}")
+            elif not any(inside(inst["box"], box) for box in boxes):
+                outside.append(f"{member} at ({inst['box'][0]:.3f}, {inst['box'][1]:.3f})")
+        detail = f"{len(members | region_cells)} members, {len(outside)} outside the region"
+        if outside:
+            detail += f", first {outside[0]}"
+        if group is None:
+            detail = "no single group to judge"
+        elif not boxes:
+            detail = "the region has no box"
+        report.item(group is not None and bool(boxes) and not outside, f"region/{name}/placement", detail)
+
+        # Check that the box lies where the flow draws it
+        plan = planned_boxes[name]
+        if isinstance(plan, str):
+            report.item(False, f"region/{name}/position", f"the planned box cannot be drawn: {plan}")
+        elif not boxes:
+            report.item(False, f"region/{name}/position", f"no box, plan {format_box(plan)}")
+        else:
+            offsets = [max(abs(edge - planned_edge) for edge, planned_edge in zip(box, plan)) for box in boxes]
+            nearest = offsets.index(min(offsets))
+            report.item(offsets[nearest] <= REGION_TOLERANCE, f"region/{name}/position",
+                        f"{format_box(boxes[nearest])}, plan {format_box(plan)}, edges off by up to "
+                        f"{offsets[nearest]:.3f} um, allowed {REGION_TOLERANCE} um")
+
+        # Report the cells added on the region's paths, and the fill
+        if added:
+            outside = [cell for cell in sorted(added) if not any(inside(by_name[cell]["box"], box) for box in boxes)]
+            first = f", first {outside[0]}" if outside else ""
+            report.note(f"{name}: {len(added)} cells that placement or the clock tree added on the region's paths "
+                        f"join no group, {len(outside)} of them outside the box{first}")
+        box_area = sum(area(box) for box in boxes)
+        if box_area > 0:
+            others = [inst for inst in facts["insts"] if inst["name"] not in members
+                      and facts["masters"][inst["master"]]["type"] != "BLOCK"
+                      and any(intersects(inst["box"], box) for box in boxes)]
+            other_area = sum(area(inst["box"]) for inst in others)
+            taps = sum(1 for inst in others
+                       if re.match(r"(CORE_WELLTAP|ENDCAP)", facts["masters"][inst["master"]]["type"]))
+            report.note(f"{name}: {member_area:.1f} um2 of member cells in {box_area:.1f} um2, "
+                        f"{100 * member_area / box_area:.1f}% full, beside {len(others)} other cells "
+                        f"({taps} of them taps or end caps, {other_area:.1f} um2 in all)")
+
+
 def check_scan(report, level, facts, before_scan):
     report.section("scan chains")
     spec = LEVELS[level]
@@ -867,6 +1121,7 @@ def main():
         check_macros(report, arguments.level, facts)
         check_keepouts(report, arguments.level, facts)
         check_pin_sides(report, arguments.level, facts)
+        check_regions(report, arguments.level, facts, settings)
         check_scan(report, arguments.level, facts, arguments.before_scan)
         check_routing(report, arguments.level, facts, settings)
     except (KeyError, IndexError, TypeError, ValueError) as error:

@@ -62,6 +62,8 @@ def main():
         "insts": [],
         "bterms": [],
         "nets": [],
+        "regions": [],
+        "groups": [],
     }
     for blockage in block.getBlockages():
         facts["blockages"].append({"box": box_um(blockage.getBBox(), dbu),
@@ -125,10 +127,21 @@ def main():
                                 "net": net_index[net.getName()] if net is not None else None,
                                 "boxes": boxes})
 
+    # List the placement regions and their groups
+    for region in block.getRegions():
+        facts["regions"].append({"name": region.getName(), "type": str(region.getRegionType()),
+                                 "boxes": [box_um(box, dbu) for box in region.getBoundaries()],
+                                 "insts": [inst.getName() for inst in region.getRegionInsts()]})
+    for group in block.getGroups():
+        region = group.getRegion()
+        facts["groups"].append({"name": group.getName(), "type": str(group.getType()),
+                                "region": region.getName() if region is not None else None,
+                                "members": [inst.getName() for inst in group.getInsts()]})
+
     with open(output_path, "w") as output:
         json.dump(facts, output)
     print(f"layout_dump: {len(facts['insts'])} instances, {len(facts['nets'])} nets, "
-          f"{len(facts['bterms'])} ports written to {output_path}", flush=True)
+          f"{len(facts['bterms'])} ports, {len(facts['regions'])} regions written to {output_path}", flush=True)
 
 
 main()

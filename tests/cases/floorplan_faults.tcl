@@ -40,6 +40,16 @@ proc some_cell {} {
   error "no standard cell found"
 }
 
+# Pick a standard cell outside every group
+proc loose_cell {} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL"} {
+      return $inst
+    }
+  }
+  error "no standard cell outside the groups found"
+}
+
 if {$level eq "rohcd_lane"} {
   # Turn the static SRAM's pins away from the logic
   set static [find_inst fakeram_256x128 *static*]
@@ -77,6 +87,46 @@ if {$level eq "rohcd_lane"} {
     $inst setPlacementStatus $status
   }
   lappend keys "channel/vertical"
+
+  # Move a header slot cell 40 um north, out of its region
+  set header_region [$block findRegion header_slots]
+  set header_box [lindex [$header_region getBoundaries] 0]
+  set member [lindex [[$block findGroup header_slots] getInsts] 0]
+  lassign [$member getLocation] x y
+  $member setLocation $x [expr {$y + round(40 * $dbu)}]
+  lappend keys "region/header_slots/placement"
+
+  # Give the header region a second box, clear of the moved cell
+  odb::dbBox_create $header_region [$header_box xMin] [expr {[$header_box yMax] + round(60 * $dbu)}] \
+    [$header_box xMax] [expr {[$header_box yMax] + round(70 * $dbu)}]
+  lappend keys "region/header_slots/group"
+
+  # Drop a cell from the payload mux group
+  set mux_group [$block findGroup payload_mux]
+  $mux_group removeInst [lindex [$mux_group getInsts] 0]
+  lappend keys "region/payload_mux/members"
+
+  # Shift the staging column 5 um east and add a cell that the flow leaves out. The region is drawn anew,
+  # because a box of a region can be neither moved nor destroyed.
+  set staging_region [$block findRegion payload_staging]
+  set staging_group [$block findGroup payload_staging]
+  set staging_box [lindex [$staging_region getBoundaries] 0]
+  set shift [expr {round(5 * $dbu)}]
+  set corners [list [expr {[$staging_box xMin] + $shift}] [$staging_box yMin] [expr {[$staging_box xMax] + $shift}] \
+    [$staging_box yMax]]
+  $staging_region removeGroup $staging_group
+  odb::dbRegion_destroy $staging_region
+  set staging_region [odb::dbRegion_create $block payload_staging]
+  odb::dbBox_create $staging_region {*}$corners
+  $staging_region addGroup $staging_group
+  $staging_group addInst [loose_cell]
+  lappend keys "region/payload_staging/position" "region/payload_staging/members"
+
+  # Add a region that the plan does not have
+  set spare_region [odb::dbRegion_create $block spare_cells]
+  odb::dbBox_create $spare_region [$header_box xMin] [expr {round(300 * $dbu)}] [$header_box xMax] \
+    [expr {round(310 * $dbu)}]
+  lappend keys "region/unplanned"
 }
 
 # Swap the ends of chains 3 and 4
