@@ -930,9 +930,17 @@ probes of its own on the top bench.
        to the north row mux's clock-gate enables, a path that crosses the
        block's height four times.
      - medium
-     - Open. Run 31 reads -596.9 ps on the same path after its tree. The
-       repair on the global route is to show what remains.
-     - runs 30 and 31
+     - Run 31 reads -596.9 ps on the same path after its tree and -95.0 ps
+       at the end of its groute stage, where the enable runs from the ready
+       register in the south strip to the take in the north strip, back to
+       the order FIFO in the south strip and up again to the gates. The
+       mux register's gate now opens on either ready register instead of
+       the take (``rtl/top/rohcd_row_bus.sv``), so the take drives only the
+       order FIFO and the valid flag. Run 32, with that change, reads
+       -77.4 ps after its tree (a lane's valid into the ready register) and
+       -5.0 ps at the end of its groute stage (``in_tready_reg``), with
+       +5.6 ps of hold. The top bench, coverage and mutants pass as before.
+     - runs 31 and 32; top bench
    * - DR81
      - The plan's tables still gave the 6 um channel's coordinates for lanes
        2 and 3, the payload SRAMs, the tag FIFO and ``clk``.
@@ -954,9 +962,10 @@ probes of its own on the top bench.
      - The comments in the regions script still carry the counts of DR69 and
        the claim of DR73.
      - low
-     - Open, to be mended with the script's next change, since any edit
-       rebuilds the top from its scan stage.
-     - none
+     - The comments give run 27's counts over the window's own rows and
+       name what stands beside the header region (run 32 is the first
+       build with the mended script).
+     - text only
    * - DR85
      - The plan and README cited run 30 before its record existed, and a
        review's probe instead of its table entry.

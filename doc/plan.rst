@@ -871,6 +871,15 @@ the row's order, so the row mux takes its next header from that lane and pops
 the entry. A header stays in its row until its packet's first beat moves to
 the output register.
 
+The mux register's clock gate opens whenever either ``rebuilt_ready`` is high,
+and not on the take itself. A take is a lane's valid output and its ready, and
+the gate's clock arrives a clock gate's subtree ahead of the registers, so an
+enable through the take crossed the block's height three times from the ready
+register in the south strip to the north row's gates (DR80). In a ready cycle
+the mux register is empty or moving on to the strip register, so a load
+without a valid record stores a value that nothing reads, and the mux register
+stays empty.
+
 With the record the mux register takes a flag that the rebuilt header is no
 longer than the stripped bytes (``rebuilt_len`` <= ``rebuilt_strip``). The
 flag is compared at the lane's outputs, so it adds one 6-bit comparison in
@@ -1404,8 +1413,8 @@ The payload halves leave the ingress through the payload mux, which also
 feeds the header registers. Placed freely, the mux sat at the height of the
 central channel, and 176 of the payload nets took the channel beside the
 header bus (536 wires over 501 tracks at its fullest cut in the first global
-route of run 13). The floorplan therefore keeps the mux (281 cells in the
-placed top) in a placement region in the south-west corner, from the core
+route of run 13). The floorplan therefore keeps the mux (291 cells in
+run 31's placement) in a placement region in the south-west corner, from the core
 edge to the lanes and up to 38 um (inside the south strip), and the
 ``in_*`` pins at the south end of the west edge below 100 um. From the corner
 the south strip is the shorter way east. The floorplan also puts the 256

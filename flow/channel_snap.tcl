@@ -163,7 +163,6 @@ proc channel_snap::straight_cost {x y drivers loads} {
   return [expr {$driver_leg + $load_leg}]
 }
 
-# Whether the row stretch from x0 to x1 at row_y lies under a macro
 # Length of the row stretch from x0 to x1 that no macro or region covers
 proc channel_snap::free_length {x0 x1 row_y} {
   variable macros
@@ -188,16 +187,9 @@ proc channel_snap::free_length {x0 x1 row_y} {
   return $free
 }
 
+# Whether any part of the row stretch from x0 to x1 at row_y lies under a macro or region
 proc channel_snap::under_macro {x0 x1 row_y} {
-  variable macros
-  variable row_height
-  foreach box $macros {
-    lassign $box macro_x0 macro_y0 macro_x1 macro_y1
-    if {$x0 < $macro_x1 && $x1 > $macro_x0 && $row_y < $macro_y1 && $row_y + $row_height > $macro_y0} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[free_length $x0 $x1 $row_y] < $x1 - $x0}]
 }
 
 # Nearest row site for a cell of the given width whose lower-left corner would be at (x, y), within 8 rows and 2 um;

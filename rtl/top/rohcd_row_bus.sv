@@ -73,9 +73,14 @@ module rohcd_row_bus (
   assign take = (rebuilt_valid[0] && rebuilt_ready[0]) || (rebuilt_valid[1] && rebuilt_ready[1]);
 
   // Row mux register
+  // Its clock gate opens on either ready, a register, and not on the take, which would add the lanes'
+  // valid outputs and the take's fanout in front of the gate's early clock. A ready lane's record is
+  // masked in and stored; with no valid, the load is unused, since a ready cycle always finds the mux
+  // register empty or moving to the strip register (ready is high only where the mux or the strip
+  // register is free in that cycle), and mux_valid stays low unless the take sets it.
   rohcd_clock_gate u_mux_gate (
     .clk(clk),
-    .enable(take),
+    .enable(rebuilt_ready[0] || rebuilt_ready[1]),
     .test_enable(scan_en),
     .gated_clk(mux_clk)
   );
