@@ -20,6 +20,7 @@ include mk/ci.mk
 include mk/signoff.mk
 include mk/netlist.mk
 include mk/power.mk
+include mk/proof.mk
 
 # RTL, packages first
 rtl_files = $(sort $(wildcard $(1:%=rtl/%/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard $(1:%=rtl/%/*.sv))))

@@ -939,8 +939,10 @@ probes of its own on the top bench.
        order FIFO and the valid flag. Run 32, with that change, reads
        -77.4 ps after its tree (a lane's valid into the ready register) and
        -5.0 ps at the end of its groute stage (``in_tready_reg``), with
-       +5.6 ps of hold. The top bench, coverage and mutants pass as before.
-     - runs 31 and 32; top bench
+       +5.6 ps of hold. The top bench, coverage and mutants pass as before,
+       and the row bus's outputs are proven equal to the old ones with
+       ``scan_en`` low.
+     - runs 31 and 32; top bench; ``make proof-rowbus``
    * - DR81
      - The plan's tables still gave the 6 um channel's coordinates for lanes
        2 and 3, the payload SRAMs, the tag FIFO and ``clk``.
@@ -972,13 +974,36 @@ probes of its own on the top bench.
      - low
      - Run 30 has a record, and the plan cites DR68.
      - text only
+   * - DR86
+     - With the mux register's gate on the ready registers (DR80), a scan
+       enable held high for a cycle while the strip register holds a header
+       reloads the strip register from a mux register that took a lane's idle
+       outputs, where the old gate reloaded the same header. Failing case:
+       lane 1's record taken and moved on, ``rebuilt_ready[0]`` high with lane
+       0 not valid, then ``scan_en`` high for one cycle.
+     - low
+     - Accepted. Only scan shift raises ``scan_en``, and a shift overwrites
+       every register. The proof covers the header outputs with ``scan_en``
+       low and the control outputs with it free.
+     - ``make proof-rowbus`` (task ``scan``)
+   * - DR87
+     - The ready is high in every cycle of a storm, so the gate on the ready
+       registers clocks both mux registers (2 x 335 flops) in every storm
+       cycle, against about a quarter of them with the gate on the take
+       (1,118 against about 280 pulses in the top bench's storm window).
+       Estimated at 0.3 to 0.4 mW from the cells' clock-pin energy.
+     - low
+     - Accepted for timing (DR80). The power and IR figures of a routed run
+       on this RTL include it; the plan gives the pulse counts.
+     - run 32's ``signoff`` power and IR checks
 
 A fresh review of the DR59 and DR60 fixes found DR63 to DR67. The fix of
 DR63 has not been reviewed again. A fresh review of the placement regions
 (4304f80) found DR68 to DR77, on run 29's databases, and a fresh review of
 the 10 um clock channel and those changes (c8f16fc) found DR78 to DR85, on
 run 30's databases before its global route. The changes made for DR78 to
-DR85 have not been reviewed again.
+DR85 have not been reviewed again. A fresh review of the row mux gate change
+(37c39be) found DR86 and DR87 and wrote the proof of ``make proof-rowbus``.
 
 Protocol models
 ===============

@@ -878,7 +878,14 @@ enable through the take crossed the block's height three times from the ready
 register in the south strip to the north row's gates (DR80). In a ready cycle
 the mux register is empty or moving on to the strip register, so a load
 without a valid record stores a value that nothing reads, and the mux register
-stays empty.
+stays empty. With ``scan_en`` low every output of the row bus is the same as with
+the gate on the take, which ``make proof-rowbus`` proves by k-induction. With
+``scan_en`` high the strip register reloads from the mux register and may take
+such a load, which only a scan shift does, and a shift overwrites every
+register anyway. The gate saves less at peak load, since a ready is high in
+every cycle of a storm: in the top bench's storm window each row's mux register
+takes 1,118 clock pulses in 1,118 cycles, against about 280 with the gate on the
+take.
 
 With the record the mux register takes a flag that the rebuilt header is no
 longer than the stripped bytes (``rebuilt_len`` <= ``rebuilt_strip``). The

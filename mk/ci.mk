@@ -3,15 +3,15 @@
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-parallel ci-function-lane ci-function-top ci-lane-place ci-early ci-scripts
+.PHONY: ci ci-parallel ci-function-lane ci-function-top ci-lane-place ci-proofs ci-early ci-scripts
 
-# The two function runs and the lane's placement side by side, then the checks that need the placed lane
+# The two function runs, the proofs and the lane's placement side by side, then the checks that need the placed lane
 ci:
-	$(MAKE) -j3 ci-parallel
+	$(MAKE) -j4 ci-parallel
 	$(MAKE) ci-early ci-scripts
 	@echo "ci: every check passed"
 
-ci-parallel: ci-function-lane ci-function-top ci-lane-place
+ci-parallel: ci-function-lane ci-function-top ci-lane-place ci-proofs
 
 # Lock, design, bench, coverage and mutants at both levels
 ci-function-lane:
@@ -19,6 +19,9 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/rohcd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_rohcd
+
+# The row bus gate proof and its self-test
+ci-proofs: proof-rowbus proof-rowbus-selftest
 
 # The lane through global placement, held to the floorplan and scan targets
 ci-lane-place: lane-place

@@ -72,6 +72,7 @@ the registered `in_tready` and not stated in the specification.
 - `signoff` (the installed sign-off command; `signoff help`), which judges every level. Only its
   SIGNOFF PASS is a sign-off.
 - Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11.
+- SymbiYosys (`sby`, `yosys-smtbmc`) with the Yices 2 solver, for `make proof-rowbus`.
 - The ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME` (default `/opt/orfs/flow`), read where
   it lies.
 - rumur (Debian package `rumur`) for `make model`, which runs outside CI.
@@ -85,7 +86,10 @@ The test command, which `.ci/run` calls:
 It runs `signoff`'s lock, design, bench, coverage and mutant checks at both levels, takes the lane
 through global placement and holds it to the floorplan and scan targets, runs `signoff run --early` on
 the placed lane and the synthesized top, and runs the four-state and SLVT scripts with their
-self-tests.
+self-tests. It also runs `make proof-rowbus` and its self-test: a SymbiYosys proof (bounded over 40
+cycles and by k-induction) that the row bus with its mux register's clock gate on the ready registers
+gives the same outputs as with the gate on the take, with `scan_en` low (review findings DR80 and DR86),
+which needs `sby`, `yosys-smtbmc` and `yices-smt2`.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
 `-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`.
