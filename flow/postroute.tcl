@@ -192,6 +192,67 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
 }
 
+# Swap the drivers of pins over the slew limit at SS to SLVT
+# Routed wires left the top 240 pins over the cells' 320 ps limit that repair on the global route had met (run 32).
+# A faster flavour of the same footprint sharpens its driver's edge and moves no wire. A swap that leaves its cell
+# under the hold floor at FF is taken back.
+proc slew_violators {} {
+  set file $::build_dir/reports/postroute_slew.rpt
+  report_check_types -max_slew -violators -scenes ss > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+set slew_swaps {}
+set over [slew_violators]
+puts "postroute: [llength $over] pins over the slew limit at SS"
+if {$slew_swap && [llength $over]} {
+  set round_swaps {}
+  foreach name $over {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[[$inst getMaster] isBlock] || [dict exists $slew_swaps [$inst getName]]} {
+        continue
+      }
+      set faster [slvt_master $inst]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      dict set slew_swaps [$inst getName] [[$inst getMaster] getName]
+      lappend round_swaps $inst
+      $inst swapMaster $faster
+    }
+  }
+  set taken_back 0
+  foreach inst $round_swaps {
+    set worst_hold 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst_hold} {
+        set worst_hold $slack
+      }
+    }
+    if {$worst_hold < $swap_hold_floor} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $slew_swaps [$inst getName]]]
+      dict unset slew_swaps [$inst getName]
+      incr taken_back
+    }
+  }
+  puts "postroute: [llength $round_swaps] drivers to SLVT for slew, $taken_back taken back for hold,\
+    [llength [slew_violators]] pins over the slew limit at SS"
+}
+
 # Swap cells on hold-short paths to a slower flavour
 # The same footprints let the swap move no wire. A swap that leaves its cell under the setup floor at SS is taken back.
 proc slower_master {inst} {
@@ -224,7 +285,7 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
       }
       set inst [sta::sta_to_db_inst $cell]
       set slower [slower_master $inst]
-      if {$slower eq "NULL" || [dict exists $hold_swaps [$inst getName]]} {
+      if {$slower eq "NULL" || [dict exists $hold_swaps [$inst getName]] || [dict exists $slew_swaps [$inst getName]]} {
         continue
       }
       dict set hold_swaps [$inst getName] [[$inst getMaster] getName]

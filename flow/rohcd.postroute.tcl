@@ -10,6 +10,9 @@ set swap_setup_margin 10
 set swap_rounds 6
 set swap_hold_floor 5
 
+# Drivers of pins over the slew limit at SS to SLVT, since the top keeps its route whole
+set slew_swap 1
+
 # Hold swaps to a slower flavour on paths short of the margin at FF, kept only where setup keeps its floor at SS
 set hold_swap_margin 0
 set hold_swap_rounds 4

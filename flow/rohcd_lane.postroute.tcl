@@ -12,5 +12,8 @@ set swap_setup_margin 20
 set swap_rounds 6
 set swap_hold_floor 5
 
+# No slew swaps, since the lane meets the slew limit (run 21)
+set slew_swap 0
+
 # No hold swaps, since the lane meets hold after its ECO (run 21)
 set hold_swap_rounds 0
