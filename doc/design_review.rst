@@ -996,6 +996,17 @@ probes of its own on the top bench.
      - Accepted for timing (DR80). The power and IR figures of a routed run
        on this RTL include it; the plan gives the pulse counts.
      - run 32's ``signoff`` power and IR checks
+   * - DR88
+     - The top's ``scan_en`` net is buffered as a chain: at SS it reaches
+       ``u_lane3``'s pin 5.2 ns after the port, through about fifty BUFx5
+       repeaters of 60 to 75 fF each, and with the lane's own tree it misses
+       setup by 81.0 ps at ``u_lane3/u_input.entry[578]_reg`` in mode
+       ``shift`` on the 10 ns shift clock. ``signoff`` holds ``scan_en`` by
+       case analysis in its modes and does not see the path.
+     - medium
+     - Open. The net wants a buffer tree built for its fanout rather than
+       slew repair along one route.
+     - ``scripts/timing_flat.tcl`` on run 32 (shift at SS)
 
 A fresh review of the DR59 and DR60 fixes found DR63 to DR67. The fix of
 DR63 has not been reviewed again. A fresh review of the placement regions

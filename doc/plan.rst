@@ -1414,7 +1414,10 @@ timing view) and the routes' detours and vias. The bus needs repeaters: read wit
 up to 1,616.2 ps, on nets of up to 12.4 kohm and 75 fF. With their drivers
 swapped to BUFx16f on the same routes, 712 pins stay over. The repeaters stand
 in the clock channel's window beside the crossing, the only rows next to the
-channel away from its ends, so each of them takes the crossing twice.
+channel away from its ends, so each of them takes the crossing twice. Built on
+those views with the repeaters, the routed top of run 32 has 21 lane pins over
+the limit at SS, up to 425.1 ps at ``u_lane3/comp_valid``, and 15 once the
+post-route stage has swapped the pins' drivers to SLVT.
 
 The payload halves leave the ingress through the payload mux, which also
 feeds the header registers. Placed freely, the mux sat at the height of the

@@ -322,10 +322,20 @@ uncertainties, before any clock tree unless the stage says otherwise.
    * - 31
      - rohcd
      - c8f16fc with 6 um window rows and clipped row area (33a7860 RTL)
-     - floorplan to global route
+     - floorplan to global route; detailed route stopped in its second pass for run 32
      - -95.0 (global-route estimate)
      - -520.2
      - +9.6 (estimate)
      - 0
      - not routed in detail
-     - 6,109 (top's own cells)
+     - 6,208 (top's own cells)
+   * - 32
+     - rohcd
+     - 37c39be (row mux gate on the ready registers)
+     - routed, post-route swaps, GDS and a full signoff run (SIGNOFF OPEN); then slew swaps (e23d022) with a partial signoff run
+     - +5.1 (signoff)
+     - 0
+     - -5.8 (signoff)
+     - 0
+     - 0 routing markers; DRC passes
+     - 5,998 (top's own cells)

@@ -1,23 +1,28 @@
 name,figure,value
+rohcd,bench_drop_before_ir_interval_cycles,2
+rohcd,bench_drop_other_row_interval_cycles,2
+rohcd,bench_drop_same_row_interval_cycles,2
+rohcd,bench_ir_mixed_interval_cycles,2
 rohcd,bench_ir_packet_interval_cycles,2
+rohcd,bench_ir_row_interval_cycles,2
 rohcd,bench_ir_slot_fifth_beat_wait_cycles,3
 rohcd,bench_latency_cycles,20
 rohcd,bench_packet_interval_cycles,2
-rohcd,bench_storm_end_ns,2135
-rohcd,bench_storm_start_ns,738
-rohcd,cell_area_um2,6074.16
-rohcd,core_area_um2,107817
-rohcd,die_area_um2,109241
+rohcd,bench_storm_end_ns,2133
+rohcd,bench_storm_start_ns,735
+rohcd,cell_area_um2,5760.24
+rohcd,core_area_um2,109180
+rohcd,die_area_um2,110613
 rohcd,excepted_endpoints,963
 rohcd,exceptions,16
-rohcd,hold_slack_ns,-0.032755
+rohcd,hold_slack_ns,-0.005781
 rohcd,max_delays_ns,15.7
 rohcd,period_ns,1.25
-rohcd,power_mw,116.782
-rohcd,setup_slack_ns,-0.118882
-rohcd,synth_cells,20922
-rohcd,timed_endpoints,59427
-rohcd,wire_length_um,857898
+rohcd,power_mw,116.657
+rohcd,setup_slack_ns,0.005085
+rohcd,synth_cells,20984
+rohcd,timed_endpoints,59279
+rohcd,wire_length_um,894530
 rohcd_lane,bench_header_interval_cycles,4
 rohcd_lane,bench_storm_header_interval_cycles,8
 rohcd_lane,cell_area_um2,5592.36

@@ -9,7 +9,7 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd routed, supply grid hidden (run 26)](runs/pictures/rohcd_final.png)
+![rohcd routed, supply grid hidden (run 32)](runs/pictures/rohcd_run32_final.png)
 
 The routed block: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
@@ -19,23 +19,19 @@ east edge.
 **Status: the lane is signed off, the block is not.** The RTL, the specification, both benches and
 the protocol models are in place. The lane is routed to GDS by `make` through a timing ECO and its
 post-route fixes (run 19), and its full `signoff` run (run 21) ends in SIGNOFF PASS, with 0.17 ps of
-setup margin at SS. The top was routed to GDS by `make` with two header slots in its ingress (run 26):
-its detailed route ends with no violation, and its full `signoff` run passes DRC, LVS, routing, IR
-drop (VDD 1.55%, VSS 0.90%), equivalence, crossings, power and the level check. It stays open on
-setup (-118.9 ps at SS on 29 endpoints, the egress's ready path to lane 3), hold (-32.8 ps at FF on
-scan paths), port-register skew and clock-pin slew, and 319 pins over the slew limit, and it ends in
-SIGNOFF FAIL (run 26 lists every item). That layout was built on lane views without the pins' 320 ps
-slew limit, and read with the limit its header bus has 969 lane pins over it. Since then the egress
-keeps one 64-byte packet every 2 cycles for IR packets on one row, for IR packets between two-beat
-packets and for dropped packets among kept ones (plan O3, O4, O5 and review finding DR63, bench run
-`ir_row`), the test ports carry a nominal budget in the functional modes, and the lanes' views carry
-the slew limit. The top has not been routed on these. On the slew-limited views its first global
-route detours the header bus and the clock arms into the west strip at the crossing of the central
-and clock channels (runs 27 and 29). The header slots and payload staging registers now stand in
-placement regions and the clock channel is 10 um wide with its window rows 6 um wide. With these the
-first global route reads -191.8 ps, and the groute stage ends at -95.0 ps of setup and +9.6 ps of
-hold with no overflow and no header net among the worst paths (run 31, not yet routed in detail). Every miss stands in
-`signoff/pending` with its figure, and runs 22 to 30 give the causes found so far.
+setup margin at SS. The top is routed to GDS by `make` on lane views that carry the pins' 320 ps slew
+limit (run 32, the RTL of 37c39be). Its detailed route ends with no violation, and its full `signoff`
+run ends in SIGNOFF OPEN: DRC, LVS, routing, IR drop (VDD 1.48%, VSS 0.93%), the SDC, gate-level
+simulation, equivalence, crossings and power pass, and setup is met in every mode (+5.1 ps at SS).
+Three checks stay open under their rows in `signoff/pending`. Hold misses by 5.8 ps at FF on 16
+endpoints. Ten port registers lie up to 157.6 ps from their mean, and 25 clock pins have up to 146.0 ps
+of slew at TT. After the post-route slew swaps, 113 pins are still over the slew limit at SS, 15 of
+them lane pins. The project's flat timing also reads hold misses on the scan inputs (-35.6 ps at FF)
+and a shift-mode setup miss on `scan_en` into lane 3 (-81.0 ps, review finding DR88), and the flat
+clock tree lands at 408.9 to 674.6 ps against the 500 to 600 ps window. The change that got setup
+closed was to the row mux register's clock gate, which now opens on the ready registers instead of
+the take (DR80). `make proof-rowbus` proves the two versions equal at the row bus outputs. Every
+miss has its row in `signoff/pending`, and runs 22 to 32 give the causes found so far.
 
 ## Targets and results
 
@@ -45,18 +41,18 @@ hold with no overflow and no header net among the worst paths (run 31, not yet r
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix), for a row's RTP IR packets alternating with two-beat packets (2.497 before the O4 fix), for kept packets alternating with dropped ones, counting both (4.000 before the O5 fix, on one row and on two), and for RTP IR packets alternating with dropped ones on one row (2.500 before the DR63 fix) | top bench `workload`, `ir_row` (its `ir_mixed` and `drop_mixed` parts for O4, O5 and DR63), `signoff run --only lock,design,bench,coverage,mutants` at 33a7860 (bench, 100% lines, 99.864% branches, 29 of 30 mutants); `make ci` in a clean clone at 5f7ce73 for the rest |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860); 49,555 routed with taps (run 26), 3,854 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: -118.9 ps in `signoff` (TNS -858.2 ps, 29 endpoints, `out_tready` to `rebuilt_ready[3]_reg`), -130.7 ps in the flat session of both levels | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 26 (signoff on the 1a2455c RTL) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -32.8 ps at FF in every mode on scan paths into the ring bridge (`signoff`, 122 endpoints in func), -40.0 ps flat at FF | runs 21 (c6c9ab0), 26 (signoff on the 1a2455c RTL) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: met in every mode in `signoff` (+5.1 ps at SS, `in_tkeep[1]` into `u_ingress_input.skid_count[0]_reg`); in the flat session of both levels met in func, -81.0 ps in shift on `scan_en` into lane 3 (DR88) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 32 (37c39be, e23d022) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -5.8 ps at FF in every mode on 16 endpoints (`signoff`), -2.1 ps at SS on 3; -35.6 ps flat at FF on the scan inputs | runs 21 (c6c9ab0), 32 (37c39be, e23d022) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.06 (322.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 30 (c8f16fc) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 9.99 um (5.99 up to run 29) | run 30 (c8f16fc) |
-| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.7% routed after the post-route swaps | runs 19 (14a4dfd), 26 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top routed: clk sinks 394.0 to 766.9 ps flat at SS (skew 372.9 ps, `make check-clock-flat`), port registers up to 272.6 ps from their mean in `signoff` | runs 21 (c6c9ab0), 26 |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 468 of 500 tracks at its fullest cut, at its west mouth (94%, over the 75% a strip may use), clock channel 329 of 420 vertical at the crossing (78%); run 26's detailed route ends with no violation; with the lanes' pin slew limit the first global route detoured the header bus round the lanes until the clock channel was widened (runs 27, 29, 30) | runs 26 (1a2455c RTL), 31 (9d9faf6) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.55%, VSS 0.90% at 116.8 mW (estimate); per lane instance at most 1.21% at 1.25 times storm power (`make ir-instances`, u_lane2 VSS) | runs 21 (c6c9ab0), 26 |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 26 netlist |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 26 netlist |
+| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.6% routed after the post-route setup swaps, 1.9% with the slew swaps as well | runs 19 (14a4dfd), 32 |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top routed: clk sinks 408.9 to 674.6 ps flat at SS (skew 265.8 ps, port registers' mean 599.6 ps, `make check-clock-flat`), port registers up to 157.6 ps from their mean in `signoff` | runs 21 (c6c9ab0), 32 |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 494 of 500 tracks at its fullest cut near its west mouth (99%, over the 75% a strip may use), clock channel 348 of 419 vertical at the crossing (83%); run 32's detailed route ends with no violation after 8 passes; with the lanes' pin slew limit the first global route detoured the header bus round the lanes until the clock channel was widened (runs 27, 29, 30) | runs 31 (9d9faf6), 32 (37c39be) |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.48%, VSS 0.93% at 116.7 mW (estimate); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD) | runs 21 (c6c9ab0), 32 |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 32 netlist |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 32 netlist |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at 5f7ce73 |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
