@@ -11,7 +11,8 @@ pass once run 32's groute stage had ended. Its databases were then copied
 into ``build`` (every stage key checked against 37c39be), and ``make
 top-route``, ``make top-final`` and a full ``signoff run signoff/rohcd.toml
 -j 14 --record`` followed. The lane views are the slew-limited ones of
-run 31.
+run 31. The post-route stage then gained slew swaps (e23d022), and ``make
+top-final`` and a second full sign-off ran on that layout.
 
 Global route
 ------------
@@ -145,6 +146,11 @@ the flow's estimate. ``make top-final`` was run again with it, and
    * - FF
      - 87
      - 71
+
+A second full ``signoff run signoff/rohcd.toml -j 12 --record`` on the
+swapped layout ends as the first did, in SIGNOFF OPEN with 26 checks passed
+(DRC, LVS and routing included) and slack, clocks and electrical open, now
+with the 113 pins. ``runs/signoff.csv`` holds this run's figures.
 
 Slack and the clock checks read the same as before the swaps. Of the 113
 pins, 15 are lane pins (``u_lane3/comp_valid`` at 417.2 ps). Their drivers are

@@ -18,7 +18,7 @@ rohcd,exceptions,16
 rohcd,hold_slack_ns,-0.005781
 rohcd,max_delays_ns,15.7
 rohcd,period_ns,1.25
-rohcd,power_mw,116.657
+rohcd,power_mw,116.669
 rohcd,setup_slack_ns,0.005085
 rohcd,synth_cells,20984
 rohcd,timed_endpoints,59279

@@ -101,7 +101,8 @@ post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the
 current one, a full detailed route, then cells on paths short of 20 ps swapped to SLVT on the extracted
 layout), from which it is finished. The top keeps its detailed route whole and is finished from the same
 post-route stage (`flow/rohcd.postroute.tcl`: no macro move, cells on paths short of 10 ps swapped to SLVT,
-then cells on hold-short paths swapped to a slower flavour where setup keeps 20 ps), since its swaps move no wire. Build results go to
+the drivers of pins over the slew limit swapped to SLVT, then cells on hold-short paths swapped to a slower
+flavour where setup keeps 20 ps), since its swaps move no wire. Build results go to
 `build/`. The top is built on the routed lane's views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 `flow/views.tcl` writes each corner's timing view in a session of its own and gives every lane pin the cells' 320 ps
 slew limit, which `write_timing_model` leaves out, so that the top repairs and checks the slew into and out of a lane.
