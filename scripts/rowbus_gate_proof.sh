@@ -92,11 +92,24 @@ if [ $mode = proof ]; then
   exit 0
 fi
 
+# Write each faulty gate from the RTL: opening on rebuilt_ready[0] alone, and in every cycle outside reset
+gate='enable(rebuilt_ready\[0\] || rebuilt_ready\[1\])'
+mkdir -p "$out"
+for variant in ready0 every_cycle; do
+  case $variant in
+    ready0) faulty='enable(rebuilt_ready[0])' ;;
+    every_cycle) faulty='enable(!rst)' ;;
+  esac
+  sed "s/$gate/$faulty/" rtl/top/rohcd_row_bus.sv > "$out/rohcd_row_bus_$variant.sv"
+  cmp -s rtl/top/rohcd_row_bus.sv "$out/rohcd_row_bus_$variant.sv" \
+    && fail "the mux gate's enable was not found in rtl/top/rohcd_row_bus.sv, so no $variant copy was written"
+done
+
 # Run each faulty gate through the bounded check, which must find a difference
 for variant in ready0 every_cycle; do
-  stage "selftest_$variant" "$cases/rohcd_row_bus_$variant.sv"
+  stage "selftest_$variant" "$out/rohcd_row_bus_$variant.sv"
   run_task "selftest_$variant" bmc
-  [ "$result" = FAIL ] || fail "the bounded check ended $result on $cases/rohcd_row_bus_$variant.sv, not FAIL"
+  [ "$result" = FAIL ] || fail "the bounded check ended $result on the $variant copy, not FAIL"
   grep -q "failed assertion" "$out/selftest_$variant/sby_bmc.log" || fail "no failed assertion named for $variant"
 done
 echo "rowbus_gate: PASS, both faulty gates failed the bounded check"
