@@ -123,6 +123,18 @@ read_spef $build_dir/postroute_routed.spef
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 report_stage postroute_routed
 
+# Worst slack of an instance's pins, slack_min for hold or slack_max for setup
+proc worst_pin_slack {inst property} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Swap cells on short paths to SLVT
 # The SLVT cells share footprint and pins with the LVT and RVT ones, so no wire moves. The resizer is not used: on a
 # routed database it estimated the nets it changed by incremental global routing from the stored guides, which
@@ -172,14 +184,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   # Take back swaps that leave a hold slack under the floor
   set taken_back 0
   foreach inst $round_swaps {
-    set worst_hold 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $worst_hold} {
-        set worst_hold $slack
-      }
-    }
-    if {$worst_hold < $swap_hold_floor} {
+    if {[worst_pin_slack $inst slack_min] < $swap_hold_floor} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $swaps [$inst getName]]]
       incr taken_back
     }
@@ -236,14 +241,7 @@ if {$slew_swap && [llength $over]} {
   }
   set taken_back 0
   foreach inst $round_swaps {
-    set worst_hold 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $worst_hold} {
-        set worst_hold $slack
-      }
-    }
-    if {$worst_hold < $swap_hold_floor} {
+    if {[worst_pin_slack $inst slack_min] < $swap_hold_floor} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $slew_swaps [$inst getName]]]
       dict unset slew_swaps [$inst getName]
       incr taken_back
@@ -296,14 +294,7 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
 
   set taken_back 0
   foreach inst $round_swaps {
-    set worst_setup 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < $worst_setup} {
-        set worst_setup $slack
-      }
-    }
-    if {$worst_setup < $hold_swap_setup_floor} {
+    if {[worst_pin_slack $inst slack_max] < $hold_swap_setup_floor} {
       $inst swapMaster [[ord::get_db] findMaster [dict get $hold_swaps [$inst getName]]]
       incr taken_back
     }
