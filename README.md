@@ -53,7 +53,7 @@ miss has its row in `signoff/pending`, and runs 22 to 32 give the causes found s
 | Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.48%, VSS 0.93% at 116.7 mW (estimate); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD) | runs 21 (c6c9ab0), 32 |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 32 netlist |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 32 netlist |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at 5f7ce73 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at e23d022 (37c39be RTL) |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
 
