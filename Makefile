@@ -89,6 +89,15 @@ $(BUILD)/$(1)/postroute.odb: $(BUILD)/$(1)/postroute.key
 	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=$(2))
 endef
 
+# Post-route patch on the post-route database, with the level's own settings
+define patch_rules
+$(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/patch_clock.tcl flow/patch_timing.tcl flow/$(1).patch.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+	$$(write_key)
+
+$(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.key
+	$$(call run_openroad,$(1),patch,PATCH_FROM=postroute)
+endef
+
 define level_rules
 $(call synth_rules,$(1),$(4))
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v,flow/$(1).floorplan.tcl $(2))
@@ -102,10 +111,13 @@ $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
 $(call final_rules,$(1),$(3),$(5))
 endef
 
-# The lane is finished from the post-route fixes on its timing ECO, the top from those on its routed database
+# The lane is finished from the post-route fixes on its timing ECO, the top from those on its routed database. The
+# top's post-route patch (make top-patch) is a trial that the finish stage does not read yet: its detailed route
+# keeps spacing violations that it cannot remove (run 33).
 $(eval $(call postroute_rules,$(LANE_LEVEL),eco))
 $(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
 $(eval $(call postroute_rules,$(TOP_LEVEL),route))
+$(eval $(call patch_rules,$(TOP_LEVEL)))
 $(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,postroute))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own
@@ -119,7 +131,7 @@ $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_%.lib: $(BUILD)/$(LANE_LEVEL)/views.k
 	$(call run_openroad,$(LANE_LEVEL),views,VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE),views_$*)
 
 # Stage targets, for example make lane-place or make top-floorplan
-STAGES := synth floorplan pdn scan place cts groute route eco postroute final
+STAGES := synth floorplan pdn scan place cts groute route eco postroute patch final
 stage_file = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
 $(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage) top-$(stage)))
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(call stage_file,$(LANE_LEVEL),$(stage))))
