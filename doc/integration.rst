@@ -15,7 +15,7 @@ Outline and pins
 
 The outline is rectangular, 322.33 x 343.17 um as built in run 30 with a 10 um
 clock channel (318.33 x 343.17 um up to run 29; the lanes are 102.168 x 129.6 um).
-It is fixed at RTL freeze, and
+It is fixed by the RTL freeze declared on the RTL of 37c39be, and
 the LEF delivered with each release is the reference. The block routes signals on M1
 to M7, and M8 and M9 carry only its power grid, so your routes must not cross
 the block on M1 to M9.

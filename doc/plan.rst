@@ -1247,8 +1247,9 @@ placement in run 04, so 4,984 um2 is expected there. At 54% that needs
 the lane is 102.168 x 129.6 um (13,241 um2, aspect ratio 1.27), and placement
 measures 53.9% (run 08). The clock tree and hold repair add about 6 points
 after placement (60.0% after the tree in run 08). ``flow/rohcd_lane.floorplan.tcl``
-computes the width from the synthesized netlist in the same way, and the
-outline is fixed at RTL freeze.
+computes the width from the synthesized netlist in the same way. RTL freeze
+is declared on the RTL of 37c39be, and it fixes this outline and the block
+outline below.
 
 .. list-table:: Macros in the lane (lane coordinates, lower-left corner)
    :header-rows: 1
@@ -1326,7 +1327,8 @@ the window's repeaters and the clock arms change direction, had 232 of its
 on slew-limited lane views detoured there (runs 27 and 29), so run 30 widens
 it to 10 um. The flow
 (``flow/rohcd.floorplan.tcl``) builds it from the lanes' abstract, so the
-block follows the lane outline.
+block follows the lane outline. Both outlines are fixed by the RTL freeze
+(37c39be).
 
 .. list-table::
    :header-rows: 1
@@ -1516,10 +1518,15 @@ it, the top keeps every wire and only swaps cell flavours, which share
 footprints and pins: cells on paths short of 10 ps of setup go to SLVT, and
 cells on hold-short paths go to a slower flavour where setup keeps 20 ps
 (``flow/postroute.tcl`` with ``flow/rohcd.postroute.tcl``). A buffer added
-after the route would need the nets round it routed again, and the detailed
-router, started on a routed database, routed every net a second time beside
-its kept wires in the lane's ECO and post-route stages (``flow/eco.tcl``,
-``flow/postroute.tcl``).
+after the route needs the nets round it routed again. In the lane's ECO and
+post-route stages the detailed router, started on a routed database after a
+fresh global route, routed every net a second time beside its kept wires
+(``flow/eco.tcl``, ``flow/postroute.tcl``). The top's post-route patch
+(``make top-patch``, run 33) routes globally in an incremental session and
+keeps every other wire: clock repeaters where a long wire takes a clock sink
+over the slew limit, clock delays for early port registers, then slew and
+hold repair. Its detailed route kept M1 and M2 spacing markers through its
+passes in run 33, so the finish stage does not read it yet.
 
 Orientations and pins
 ---------------------

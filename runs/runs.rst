@@ -339,3 +339,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - 0 routing markers; DRC passes
      - 5,998 (top's own cells)
+   * - 33
+     - rohcd
+     - f60c1e3 (post-route patch trial on run 32's post-route database)
+     - clock repeaters, port clock delays, slew and hold buffers, incremental route; detailed route stopped with markers left
+     - +17.4 (flow estimate before the route)
+     - 0
+     - +6.0 (flow estimate before the route)
+     - 0
+     - 1,292 routing markers after the second pass (trial B)
+     - 6,031 (top's own cells)

@@ -30,8 +30,23 @@ them lane pins. The project's flat timing also reads hold misses on the scan inp
 and a shift-mode setup miss on `scan_en` into lane 3 (-81.0 ps, review finding DR88), and the flat
 clock tree lands at 408.9 to 674.6 ps against the 500 to 600 ps window. The change that got setup
 closed was to the row mux register's clock gate, which now opens on the ready registers instead of
-the take (DR80). `make proof-rowbus` proves the two versions equal at the row bus outputs. Every
-miss has its row in `signoff/pending`, and runs 22 to 32 give the causes found so far.
+the take (DR80). `make proof-rowbus` proves the two versions equal at the row bus outputs. A
+post-route patch for the three open checks (`make top-patch`: clock repeaters on long clock wires,
+clock delays for early port registers, slew and hold buffers, and an incremental route of the changed
+nets) was tried on run 32's route in run 33. Its detailed route kept M1 and M2 spacing markers, so the
+finish stage does not read it yet and run 32's layout stands. Every miss has its row in
+`signoff/pending`, and runs 22 to 33 give the causes found so far.
+
+**RTL freeze is declared on the RTL of 37c39be.** `rtl/` is unchanged since that commit, the runs
+since then call for no RTL change, and coverage runs in CI (`make ci`). From here an RTL change needs a
+reason from a report, a review finding or a failing test. The limits L1 to L4 and the open points O1
+and O2 of `doc/plan.rst` stand under the freeze, among them the latency behind a TS_SCALED division
+(37 cycles against 24, row `latency_behind_division`). The freeze fixes the outlines that
+`doc/plan.rst` derives: the lane is 102.168 x 129.6 um, its width set so that the cells expected at
+placement (4,984 um2, 14.5% over the first synthesis's 4,353 um2) fill 54% of the core less its three
+SRAMs (53.9% measured at placement in run 08) under the height of its SRAM column; the block is
+322.33 x 343.17 um, the 2 x 2 lane array with its 11.88 um central and 9.99 um clock channels and the
+strips round it.
 
 ## Targets and results
 
@@ -102,7 +117,9 @@ current one, a full detailed route, then cells on paths short of 20 ps swapped t
 layout), from which it is finished. The top keeps its detailed route whole and is finished from the same
 post-route stage (`flow/rohcd.postroute.tcl`: no macro move, cells on paths short of 10 ps swapped to SLVT,
 the drivers of pins over the slew limit swapped to SLVT, then cells on hold-short paths swapped to a slower
-flavour where setup keeps 20 ps), since its swaps move no wire. Build results go to
+flavour where setup keeps 20 ps), since its swaps move no wire. `make top-patch` runs the top's post-route
+patch (`flow/patch.tcl` with `flow/rohcd.patch.tcl`) on the post-route database as a trial that the finish
+stage does not read (run 33). Build results go to
 `build/`. The top is built on the routed lane's views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 `flow/views.tcl` writes each corner's timing view in a session of its own and gives every lane pin the cells' 320 ps
 slew limit, which `write_timing_model` leaves out, so that the top repairs and checks the slew into and out of a lane.
