@@ -111,17 +111,54 @@ fill cells (the same count, other masters or places), so the stage now takes
 fill out only round the changed cells.
 
 Trial B (the full patch of the table, ``make top-patch``): 13,555 violations
-after pass 0 (37 minutes), 1,292 after pass 1 (40 minutes), 145 of them M1
-spacing and 330 M2 spacing. It was stopped in pass 2, since the stage's limit
-of 30 passes would not have ended inside the session at that rate.
+after pass 0 (37 minutes on 12 threads), 1,292 after pass 1 (40 minutes),
+145 of them M1 spacing and 330 M2 spacing. It was stopped early in pass 2,
+since at that rate the stage's limit of 30 passes would not have ended
+inside the session.
 
-Trial C (the same stage in a scratch folder with its detailed route limited to
-three passes, to read the patched layout's timing and the router's markers):
-see below.
+Trial C ran the same stage in a scratch folder with its detailed route
+limited to three passes, and with the router's markers written after each
+pass (``-drc_report_iter_step 1``, now in the stage). Its first two passes
+repeated trial B's counts exactly (13,555 and 1,292), and in pass 2, at 983
+violations, it stopped on DRT-1231 at ``u_join.landing_line[70]_reg/SI``, the
+pin of trial A. No patched database was written, so there is no layout
+picture of this run.
+
+The markers after pass 1 (trial C's ``patch_drc.rpt-1.rpt``, 1,292 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers
+     - Count
+   * - M2 metal spacing, a clock net against VDD or VSS
+     - 238
+   * - M3 metal spacing, a signal net against VDD or VSS
+     - 142
+   * - M2 end-of-line keep-out, signal nets
+     - 108
+   * - M1 metal spacing, a clock net against VDD or VSS
+     - 106
+   * - M2 metal spacing, a clock net against another net
+     - 71
+   * - M1 and M2 metal spacing in all
+     - 475, 448 of them on one of 158 clock nets
+
+The M1 and M2 spacing markers lie over the whole block (96 of them west of
+x = 150 um, where the patch changed one clock net). 281 of the 448 are on
+the root nets of the trees (``clknet_0_*``); the database gives 189 nets a
+non-default rule of the tree builder (``CTS_NDR_*``), these among them. The route stage's own router
+ended with none of them, and ``signoff``'s DRC passes run 32's layout, so
+they come from the way a second router session reads the kept clock wires,
+not from the patch's edits; the rule at their root is not yet traced. The
+next trial destroys the wires of the clock nets that pass 0 marks and of the
+net at ``u_join.landing_line[70]_reg/SI`` as well, as for DRT-1231, and lets
+the route run past pass 2, the last pass that trials A and C reached.
 
 Not done in this run
 --------------------
 
-No ``signoff`` run was made on a patched layout, and the flat scripts were not
-run again. The M1 and M2 spacing markers that the router keeps have not been
-traced to their cause.
+No patched layout was written, so no ``signoff`` run, flat script or layout
+picture was made on one. The patched timing is the flow's estimate before
+the route. The route stage's and the patch's routers were not run on the same
+database with the same rules to find the rule behind the clock net markers.
