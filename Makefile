@@ -113,7 +113,7 @@ endef
 
 # The lane is finished from the post-route fixes on its timing ECO, the top from those on its routed database. The
 # top's post-route patch (make top-patch) is a trial that the finish stage does not read yet: its detailed route
-# keeps spacing violations that it cannot remove (run 33).
+# kept spacing markers on the clock nets and stopped on DRT-1231 in its third pass (run 33).
 $(eval $(call postroute_rules,$(LANE_LEVEL),eco))
 $(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
 $(eval $(call postroute_rules,$(TOP_LEVEL),route))
