@@ -82,7 +82,7 @@ endef
 
 # Post-route fixes on a routed stage, with the level's own settings
 define postroute_rules
-$(BUILD)/$(1)/postroute.key: $(BUILD)/$(1)/$(2).odb flow/postroute.tcl flow/$(1).postroute.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+$(BUILD)/$(1)/postroute.key: $(BUILD)/$(1)/$(2).odb flow/postroute.tcl flow/post_edit.tcl flow/$(1).postroute.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
 	$$(write_key)
 
 $(BUILD)/$(1)/postroute.odb: $(BUILD)/$(1)/postroute.key
@@ -91,7 +91,7 @@ endef
 
 # Post-route patch on the post-route database, with the level's own settings
 define patch_rules
-$(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/patch_clock.tcl flow/patch_timing.tcl flow/$(1).patch.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+$(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/post_edit.tcl flow/patch_clock.tcl flow/patch_timing.tcl flow/$(1).patch.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
 	$$(write_key)
 
 $(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.key
@@ -107,7 +107,7 @@ $(call stage_rules,$(1),place,$(BUILD)/$(1)/scan.odb,)
 $(call stage_rules,$(1),cts,$(BUILD)/$(1)/place.odb,)
 $(call stage_rules,$(1),groute,$(BUILD)/$(1)/cts.odb,flow/channel_snap.tcl $(wildcard flow/$(1).route.tcl))
 $(call stage_rules,$(1),route,$(BUILD)/$(1)/groute.odb,$(wildcard flow/$(1).route.tcl))
-$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,)
+$(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,flow/post_edit.tcl)
 $(call final_rules,$(1),$(3),$(5))
 endef
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout
 
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/post_edit.tcl
 set clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
@@ -18,15 +19,6 @@ read_spef $build_dir/eco_start.spef
 # Time the scan enable's hold as mode shift does, so that its tree to the SE pins gets hold repair here
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 report_stage eco_start
-
-# Record each cell's master, place and status, to find the cells that the repair adds, resizes or moves
-proc cell_signatures {} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]"
-  }
-  return $cells
-}
 
 # Take out the fill, so that new and resized cells find room
 remove_fillers
@@ -105,13 +97,7 @@ foreach inst $unchanged {
 check_placement
 
 # Fill the rows again, as the route stage does
-set fill_masters {}
-foreach vt $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix ECO_FILL_ $fill_masters
+filler_placement -prefix ECO_FILL_ [fill_masters]
 global_connect
 
 # Route every signal net again from a fresh global route. The detailed router kept the old wires of the nets

@@ -2,9 +2,10 @@
 # wires and clock delays for early port registers (patch_clock.tcl), then slew repair and hold buffers
 # (patch_timing.tcl), all timed on the routed SPEF. The nets that the clock edits add are not in the SPEF, so each
 # gets a pi model and Elmore delays from its pins' places before the repairs time the tree; without them the
-# repeated sinks read as on ideal wires, up to 130 ps early at FF.
+# repeated sinks read as on ideal wires (a repeated launch register 130 ps ahead of its capture at FF, run 33).
 
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/post_edit.tcl
 set clock_tree_built 1
 open_stage $::env(PATCH_FROM)
 source $flow_dir/$design.patch.tcl
@@ -14,15 +15,8 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
-# Time the routed layout from its SPEF, extracted in a session of its own as in the post-route stage
-set extraction [open $build_dir/patch_extract.tcl w]
-puts $extraction "read_db $build_dir/$::env(PATCH_FROM).odb"
-puts $extraction "extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules"
-puts $extraction "write_spef $build_dir/patch_start.spef"
-close $extraction
-exec openroad -exit -no_init -threads 8 $build_dir/patch_extract.tcl >@ stdout 2>@ stderr
-read_spef $build_dir/patch_start.spef
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# Time the routed layout from its SPEF
+read_routed_spef $build_dir/$::env(PATCH_FROM).odb $build_dir/patch_start.spef
 report_stage patch_start
 
 proc location {inst} {
@@ -76,16 +70,6 @@ proc estimate_net {net} {
   return $length
 }
 
-# Record each cell's master, place and status, to find the cells that the patch adds, resizes or moves
-proc cell_signatures {} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      dict set cells [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]"
-    }
-  }
-  return $cells
-}
 # Give the output net of every cell added since the start a pi model, once
 set estimated {}
 proc estimate_new_nets {} {
@@ -285,14 +269,8 @@ foreach name [dict keys $changed_nets] {
 puts "patch: [llength $changed] cells new, resized or moved, [dict size $reroute_cells] with their neighbours,\
   [dict size $changed_nets] nets to route again"
 
-# Fill the holes round the changed cells, as the route stage fills the rows
-set fill_masters {}
-foreach vt $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix PATCH_FILL_ $fill_masters
+# Fill the holes round the changed cells
+filler_placement -prefix PATCH_FILL_ [fill_masters]
 global_connect
 check_placement
 

@@ -1,6 +1,7 @@
 # Post-route fixes
 
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/post_edit.tcl
 set clock_tree_built 1
 open_stage $::env(POSTROUTE_FROM)
 source $flow_dir/$design.postroute.tcl
@@ -112,15 +113,7 @@ if {[llength $macro_moves]} {
 }
 
 # Time the new route from its SPEF
-# Extraction runs in a session of its own, since it drops the router's patches from the database it works on.
-set extraction [open $build_dir/postroute_extract.tcl w]
-puts $extraction "read_db $routed_db"
-puts $extraction "extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules"
-puts $extraction "write_spef $build_dir/postroute_routed.spef"
-close $extraction
-exec openroad -exit -no_init -threads 8 $build_dir/postroute_extract.tcl >@ stdout 2>@ stderr
-read_spef $build_dir/postroute_routed.spef
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+read_routed_spef $routed_db $build_dir/postroute_routed.spef
 report_stage postroute_routed
 
 # Worst slack of an instance's pins, slack_min for hold or slack_max for setup
