@@ -98,6 +98,15 @@ $(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.key
 	$$(call run_openroad,$(1),patch,PATCH_FROM=postroute)
 endef
 
+# Flavour swaps on the post-route patch's layout, by the post-route stage's script with the level's trim settings
+define trim_rules
+$(BUILD)/$(1)/trim.key: $(BUILD)/$(1)/patch.odb flow/postroute.tcl flow/post_edit.tcl flow/$(1).postroute.tcl flow/$(1).trim.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+	$$(write_key)
+
+$(BUILD)/$(1)/trim.odb: $(BUILD)/$(1)/trim.key
+	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=patch POSTROUTE_TO=trim,trim)
+endef
+
 define level_rules
 $(call synth_rules,$(1),$(4))
 $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth.v,flow/$(1).floorplan.tcl $(2))
@@ -111,14 +120,15 @@ $(call stage_rules,$(1),eco,$(BUILD)/$(1)/route.odb,flow/post_edit.tcl)
 $(call final_rules,$(1),$(3),$(5))
 endef
 
-# The lane is finished from the post-route fixes on its timing ECO, the top from those on its routed database. The
-# top's post-route patch (make top-patch) is a trial that the finish stage does not read yet: its detailed route
-# kept spacing markers on the clock nets and stopped on DRT-1231 in its third pass (run 33).
+# The lane is finished from the post-route fixes on its timing ECO. The top is finished from the flavour swaps on its
+# post-route patch, which edits the layout of the post-route fixes on its routed database and routes every net
+# again (run 34).
 $(eval $(call postroute_rules,$(LANE_LEVEL),eco))
 $(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
 $(eval $(call postroute_rules,$(TOP_LEVEL),route))
 $(eval $(call patch_rules,$(TOP_LEVEL)))
-$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,postroute))
+$(eval $(call trim_rules,$(TOP_LEVEL)))
+$(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,trim))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own
 $(BUILD)/$(LANE_LEVEL)/views.key: $(BUILD)/$(LANE_LEVEL)/$(LANE_VIEW_STAGE).odb flow/views.tcl $(SESSION) $(call level_inputs,$(LANE_LEVEL)) FORCE
@@ -131,11 +141,14 @@ $(BUILD)/$(LANE_LEVEL)/views/$(LANE_LEVEL)_%.lib: $(BUILD)/$(LANE_LEVEL)/views.k
 	$(call run_openroad,$(LANE_LEVEL),views,VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE),views_$*)
 
 # Stage targets, for example make lane-place or make top-floorplan
-STAGES := synth floorplan pdn scan place cts groute route eco postroute patch final
+# The post-route patch and its flavour swaps are the top's alone
+STAGES := synth floorplan pdn scan place cts groute route eco postroute final
+TOP_STAGES := $(STAGES) patch trim
 stage_file = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
-$(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage) top-$(stage)))
+$(foreach stage,$(STAGES),$(eval .PHONY: lane-$(stage)))
+$(foreach stage,$(TOP_STAGES),$(eval .PHONY: top-$(stage)))
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(call stage_file,$(LANE_LEVEL),$(stage))))
-$(foreach stage,$(STAGES),$(eval top-$(stage): $(call stage_file,$(TOP_LEVEL),$(stage))))
+$(foreach stage,$(TOP_STAGES),$(eval top-$(stage): $(call stage_file,$(TOP_LEVEL),$(stage))))
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)

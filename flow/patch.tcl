@@ -260,21 +260,37 @@ foreach name [dict keys $reroute_cells] {
     }
   }
 }
+# With patch_reroute "all", every signal net is routed again in the guides that it has, the clock's too. In the
+# router's first three passes a net that keeps its wire is not ripped up; routed beside the kept wires, the changed
+# nets of the second and third trials left 1,292 violations after two passes, most of them on clock nets that the
+# patch had not touched, and stopped on DRT-1231 at a neighbour whose kept wire meets its pin away from the access
+# points worked out again (run 33). The route from the guides of run 32 ended clean.
+if {$patch_reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+} elseif {$patch_reroute ne "changed"} {
+  error "patch: patch_reroute is \"$patch_reroute\", not all or changed"
+}
+set destroyed 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
 puts "patch: [llength $changed] cells new, resized or moved, [dict size $reroute_cells] with their neighbours,\
-  [dict size $changed_nets] nets to route again"
+  [dict size $changed_nets] nets to route again ($patch_reroute), $destroyed wires taken out"
 
 # Fill the holes round the changed cells
 filler_placement -prefix PATCH_FILL_ [fill_masters]
 global_connect
 check_placement
 
-# Route the changed nets: globally in the incremental session, then in detail with the other wires kept, with the
+# Route the changed nets globally in the incremental session, then in detail every net without a wire, with the
 # violations written after each pass
 global_route -end_incremental -congestion_report_file $build_dir/reports/patch_congestion.rpt
 set_thread_count $patch_route_threads

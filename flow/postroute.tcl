@@ -1,10 +1,11 @@
-# Post-route fixes
+# Post-route fixes, as the stage POSTROUTE_TO (postroute unless named) with the settings of flow/DESIGN.STAGE.tcl
 
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/post_edit.tcl
 set clock_tree_built 1
 open_stage $::env(POSTROUTE_FROM)
-source $flow_dir/$design.postroute.tcl
+set stage_to [expr {[info exists ::env(POSTROUTE_TO)] ? $::env(POSTROUTE_TO) : "postroute"}]
+source $flow_dir/$design.$stage_to.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -108,13 +109,13 @@ if {[llength $macro_moves]} {
   }
   global_route -congestion_report_file $build_dir/reports/postroute_congestion.rpt
   detailed_route -output_drc $build_dir/reports/postroute_drc.rpt -verbose 1
-  set routed_db $build_dir/postroute_routed.odb
+  set routed_db $build_dir/${stage_to}_routed.odb
   write_db $routed_db
 }
 
 # Time the new route from its SPEF
-read_routed_spef $routed_db $build_dir/postroute_routed.spef
-report_stage postroute_routed
+read_routed_spef $routed_db $build_dir/${stage_to}_routed.spef
+report_stage ${stage_to}_routed
 
 # Worst slack of an instance's pins, slack_min for hold or slack_max for setup
 proc worst_pin_slack {inst property} {
@@ -146,6 +147,66 @@ proc slvt_master {inst} {
 }
 
 set slow [sta::find_scene ss]
+set fast [sta::find_scene ff]
+
+# Speed a macro's own clock chain where the macro misses hold
+# Where a macro's clock arrives late against its inputs, the buffers that feed its clock pin alone are swapped to
+# SLVT, from the pin back, one at a time until the macro's pins keep the hold margin; a swap that leaves them under
+# the setup floor at SS is taken back and ends the chain. A clock repeater of the post-route patch between the
+# payload SRAMs' clock delay chains and their pins put the SRAMs' clock 27 ps later and left 196 of their inputs
+# short of hold at FF (run 34).
+proc single_chain {pin} {
+  set chain {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend chain [sta::sta_to_db_inst $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return $chain
+}
+set macro_clock_swaps {}
+if {[info exists macro_clock_swap] && $macro_clock_swap} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+      set before [worst_pin_slack $inst slack_min]
+      foreach buffer [single_chain $clock_pin] {
+        if {[worst_pin_slack $inst slack_min] >= $macro_clock_hold_margin} {
+          break
+        }
+        set faster [slvt_master $buffer]
+        if {$faster eq "NULL"} {
+          continue
+        }
+        set old_master [[$buffer getMaster] getName]
+        $buffer swapMaster $faster
+        if {[worst_pin_slack $inst slack_max] < $macro_clock_setup_floor} {
+          $buffer swapMaster [[ord::get_db] findMaster $old_master]
+          break
+        }
+        dict set macro_clock_swaps [$buffer getName] $old_master
+      }
+      puts [format "%s: %s clock chain, hold %.1f to %.1f ps, setup %.1f ps" $stage_to [get_full_name $clock_pin] \
+        $before [worst_pin_slack $inst slack_min] [worst_pin_slack $inst slack_max]]
+    }
+  }
+  puts "$stage_to: [dict size $macro_clock_swaps] macro clock chain buffers to SLVT"
+}
+
 set swaps {}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set short [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
@@ -182,8 +243,8 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       incr taken_back
     }
   }
-  puts [format "postroute: round %d, %d paths under %.0f ps, %d cells to SLVT, %d taken back for hold, worst setup %.1f ps" \
-    $round [llength $short] $swap_setup_margin [llength $round_swaps] $taken_back \
+  puts [format "%s: round %d, %d paths under %.0f ps, %d cells to SLVT, %d taken back for hold, worst setup %.1f ps" \
+    $stage_to $round [llength $short] $swap_setup_margin [llength $round_swaps] $taken_back \
     [expr {[sta::worst_slack_scene $slow max] * 1e12}]]
   if {[llength $round_swaps] == $taken_back} {
     break
@@ -195,7 +256,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 # A faster flavour of the same footprint sharpens its driver's edge and moves no wire. A swap that leaves its cell
 # under the hold floor at FF is taken back.
 proc slew_violators {} {
-  set file $::build_dir/reports/postroute_slew.rpt
+  set file $::build_dir/reports/${::stage_to}_slew.rpt
   report_check_types -max_slew -violators -scenes ss > $file
   set pins {}
   set channel [open $file]
@@ -210,7 +271,7 @@ proc slew_violators {} {
 
 set slew_swaps {}
 set over [slew_violators]
-puts "postroute: [llength $over] pins over the slew limit at SS"
+puts "$stage_to: [llength $over] pins over the slew limit at SS"
 if {$slew_swap && [llength $over]} {
   set round_swaps {}
   foreach name $over {
@@ -240,8 +301,75 @@ if {$slew_swap && [llength $over]} {
       incr taken_back
     }
   }
-  puts "postroute: [llength $round_swaps] drivers to SLVT for slew, $taken_back taken back for hold,\
+  puts "$stage_to: [llength $round_swaps] drivers to SLVT for slew, $taken_back taken back for hold,\
     [llength [slew_violators]] pins over the slew limit at SS"
+}
+
+# Swap the drivers of clock pins over a slew at SS to SLVT
+# After the post-route patch, 9 register clock pins on leaf nets routed again read 58 to 63 ps at TT against 60
+# (run 34). A faster flavour of the driver sharpens the edge into the wire and moves no wire. A swap is taken back
+# where a register on the net falls under the hold floor at FF or the setup floor at SS, or lower than it was.
+proc clock_slew_swaps {limit} {
+  set swapped {}
+  set taken_back 0
+  foreach pin [get_pins -quiet */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set faster [slvt_master $inst]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {
+      sta::sta_to_db_inst [get_cells -of_objects $load]
+    }]
+    set before [lmap load $loads {list [worst_pin_slack $load slack_min] [worst_pin_slack $load slack_max]}]
+    set old_master [[$inst getMaster] getName]
+    $inst swapMaster $faster
+    set keep 1
+    foreach load $loads slacks $before {
+      lassign $slacks hold setup
+      if {[worst_pin_slack $load slack_min] < min($::swap_hold_floor, $hold)
+          || [worst_pin_slack $load slack_max] < min($::clock_slew_setup_floor, $setup)} {
+        set keep 0
+        break
+      }
+    }
+    if {$keep} {
+      dict set swapped [$inst getName] $old_master
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr taken_back
+    }
+  }
+  return [list $swapped $taken_back]
+}
+proc clock_pins_over {limit} {
+  set count 0
+  foreach pin [get_pins -quiet */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+set clock_swaps {}
+if {[info exists clock_slew_swap_limit]} {
+  puts "$stage_to: [clock_pins_over $clock_slew_swap_limit] clock pins over $clock_slew_swap_limit ps at SS"
+  lassign [clock_slew_swaps $clock_slew_swap_limit] clock_swaps taken_back
+  puts "$stage_to: [dict size $clock_swaps] clock drivers to SLVT for clock-pin slew, $taken_back taken back,\
+    [clock_pins_over $clock_slew_swap_limit] clock pins over $clock_slew_swap_limit ps at SS"
 }
 
 # Swap cells on hold-short paths to a slower flavour
@@ -259,11 +387,13 @@ proc slower_master {inst} {
   return [[ord::get_db] findMaster $slower]
 }
 
-set fast [sta::find_scene ff]
+if {![info exists hold_swap_scenes]} {
+  set hold_swap_scenes ff
+}
 set hold_swaps {}
 for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
-  set short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_swap_margin]
+  set short [find_timing_paths -path_delay min -scenes $hold_swap_scenes -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_swap_margin]
   if {![llength $short]} {
     break
   }
@@ -276,7 +406,8 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
       }
       set inst [sta::sta_to_db_inst $cell]
       set slower [slower_master $inst]
-      if {$slower eq "NULL" || [dict exists $hold_swaps [$inst getName]] || [dict exists $slew_swaps [$inst getName]]} {
+      if {$slower eq "NULL" || [dict exists $hold_swaps [$inst getName]] || [dict exists $slew_swaps [$inst getName]]
+          || [dict exists $clock_swaps [$inst getName]] || [dict exists $macro_clock_swaps [$inst getName]]} {
         continue
       }
       dict set hold_swaps [$inst getName] [[$inst getMaster] getName]
@@ -292,13 +423,13 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
       incr taken_back
     }
   }
-  puts [format "postroute: hold round %d, %d paths under %.0f ps, %d cells slower, %d taken back for setup, worst hold %.1f ps" \
-    $round [llength $short] $hold_swap_margin [llength $round_swaps] $taken_back \
+  puts [format "%s: hold round %d, %d paths under %.0f ps, %d cells slower, %d taken back for setup, worst hold %.1f ps" \
+    $stage_to $round [llength $short] $hold_swap_margin [llength $round_swaps] $taken_back \
     [expr {[sta::worst_slack_scene $fast min] * 1e12}]]
   if {[llength $round_swaps] == $taken_back} {
     break
   }
 }
-report_stage postroute_swapped
+report_stage ${stage_to}_swapped
 
-write_stage postroute
+write_stage $stage_to

@@ -21,8 +21,9 @@ set patch_wire_cap 0.18
 # Input pin capacitance (fF) for those models: a register's clock pin is 0.4 to 0.5 fF, a clock buffer's input 1 to 2.5
 set patch_pin_cap 1.0
 
-# Hold margin at FF for the hold buffers; sign-off read the flow's estimate within 1.2 ps at FF in run 32
-set patch_hold_margin 6
+# Hold margin at FF for the hold buffers: sign-off read the flow's estimate within 1.2 ps at FF in run 32, and the
+# margin also covers the change of every net's parasitics when all nets are routed again (patch_reroute all)
+set patch_hold_margin 10
 
 # Setup margin at SS that the hold buffers leave, in the flow's estimate
 set patch_setup_margin 15
@@ -34,6 +35,10 @@ set patch_fill_clearance {4.0 12.0 30.0}
 set patch_fill_rows {2 8 30}
 set patch_neighbour_distance 1.0
 
-# Detailed routing of the changed nets
+# The nets routed again: "changed" for the nets of the changed cells and their neighbours, with every other wire
+# kept, or "all" for every signal net in its guides
+set patch_reroute all
+
+# Detailed routing
 set patch_route_threads 12
 set patch_droute_end_iter 30
