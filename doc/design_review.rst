@@ -1005,8 +1005,16 @@ probes of its own on the top bench.
        case analysis in its modes and does not see the path.
      - medium
      - Open. The net wants a buffer tree built for its fanout rather than
-       slew repair along one route.
-     - ``scripts/timing_flat.tcl`` on run 32 (shift at SS)
+       slew repair along one route. Read in ``flow/open.tcl``: the flow's
+       constraints free ``scan_en`` from its case analysis but declare its
+       setup false (``read_flow_constraints``), so no repair of the flow
+       ever times the chain against the shift clock; only its slew and hold
+       are repaired. The mend, a bound on ``scan_en``'s setup in the flow's
+       constraints at the shift budget (10 ns less the port's 2 ns input
+       delay and the uncertainty), changes an input of every stage, so it
+       waits for the next build of the top from its floorplan.
+     - ``scripts/timing_flat.tcl`` on run 32 (shift at SS; -99.7 ps on
+       run 34, whose patch routed the chain again)
 
 A fresh review of the DR59 and DR60 fixes found DR63 to DR67. The fix of
 DR63 has not been reviewed again. A fresh review of the placement regions

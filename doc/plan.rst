@@ -1419,7 +1419,9 @@ in the clock channel's window beside the crossing, the only rows next to the
 channel away from its ends, so each of them takes the crossing twice. Built on
 those views with the repeaters, the routed top of run 32 has 21 lane pins over
 the limit at SS, up to 425.1 ps at ``u_lane3/comp_valid``, and 15 once the
-post-route stage has swapped the pins' drivers to SLVT.
+post-route stage has swapped the pins' drivers to SLVT; after the post-route
+patch and trim of run 34, 7 are over, up to 393.2 ps at
+``u_lane2/comp_data[199]``.
 
 The payload halves leave the ingress through the payload mux, which also
 feeds the header registers. Placed freely, the mux sat at the height of the
@@ -1522,11 +1524,16 @@ after the route needs the nets round it routed again. In the lane's ECO and
 post-route stages the detailed router, started on a routed database after a
 fresh global route, routed every net a second time beside its kept wires
 (``flow/eco.tcl``, ``flow/postroute.tcl``). The top's post-route patch
-(``make top-patch``, run 33) routes globally in an incremental session and
-keeps every other wire: clock repeaters where a long wire takes a clock sink
-over the slew limit, clock delays for early port registers, then slew and
-hold repair. Its detailed route kept M1 and M2 spacing markers through its
-passes in run 33, so the finish stage does not read it yet.
+(``make top-patch``, runs 33 and 34) puts clock repeaters where a long wire
+takes a clock sink over the slew limit and clock delays on early port
+registers, then repairs slew and hold, routes the changed nets globally in
+an incremental session, and routes every signal net again in detail in its
+guides. Routed beside the kept wires in run 33, the changed nets left
+spacing markers and stopped the router on DRT-1231; routed with the rest in
+run 34, they ended clean in 2 h 15 min. A trim stage (``make top-trim``,
+``flow/postroute.tcl`` with ``flow/rohcd.trim.tcl``) then swaps flavours on
+the patched layout, a payload SRAM's own clock chain among them, and the top
+is finished from it.
 
 Orientations and pins
 ---------------------

@@ -29,13 +29,18 @@ check-timing-flat:
 check-clock-flat:
 	sta -no_init -exit scripts/clock_flat.tcl
 
+# Both levels run to their verdicts, and the target fails if either failed: a lane miss left the top unchecked
 check-slvt:
-	python3 scripts/slvt_share.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
-	python3 scripts/slvt_share.py rohcd $(BUILD)/rohcd/final.odb
+	@status=0; \
+	python3 scripts/slvt_share.py rohcd_lane $(BUILD)/rohcd_lane/final.odb || status=1; \
+	python3 scripts/slvt_share.py rohcd $(BUILD)/rohcd/final.odb || status=1; \
+	exit $$status
 
 check-floorplan:
-	python3 scripts/check_floorplan.py rohcd_lane $(BUILD)/rohcd_lane/final.odb
-	python3 scripts/check_floorplan.py rohcd $(BUILD)/rohcd/final.odb
+	@status=0; \
+	python3 scripts/check_floorplan.py rohcd_lane $(BUILD)/rohcd_lane/final.odb || status=1; \
+	python3 scripts/check_floorplan.py rohcd $(BUILD)/rohcd/final.odb || status=1; \
+	exit $$status
 
 check-xcheck:
 	scripts/xcheck.sh

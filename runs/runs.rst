@@ -349,3 +349,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 0
      - 1,292 routing markers after the second pass (trial B)
      - 6,031 (top's own cells)
+   * - 34
+     - rohcd
+     - 7dfe00d (post-route patch with every net routed again, then trim swaps)
+     - patched, routed, trimmed, GDS and a full signoff run (SIGNOFF OPEN)
+     - +12.8 (signoff)
+     - 0
+     - -5.1 (signoff)
+     - 0
+     - 0 routing markers; DRC passes
+     - 6,062 (top's own cells)

@@ -10,19 +10,19 @@ rohcd,bench_latency_cycles,20
 rohcd,bench_packet_interval_cycles,2
 rohcd,bench_storm_end_ns,2133
 rohcd,bench_storm_start_ns,735
-rohcd,cell_area_um2,5760.24
+rohcd,cell_area_um2,5824.02
 rohcd,core_area_um2,109180
 rohcd,die_area_um2,110613
 rohcd,excepted_endpoints,963
 rohcd,exceptions,16
-rohcd,hold_slack_ns,-0.005781
+rohcd,hold_slack_ns,-0.005065
 rohcd,max_delays_ns,15.7
 rohcd,period_ns,1.25
-rohcd,power_mw,116.669
-rohcd,setup_slack_ns,0.005085
+rohcd,power_mw,116.852
+rohcd,setup_slack_ns,0.012762
 rohcd,synth_cells,20984
 rohcd,timed_endpoints,59279
-rohcd,wire_length_um,894530
+rohcd,wire_length_um,895789
 rohcd_lane,bench_header_interval_cycles,4
 rohcd_lane,bench_storm_header_interval_cycles,8
 rohcd_lane,cell_area_um2,5592.36

@@ -9,7 +9,7 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd routed, supply grid hidden (run 32)](runs/pictures/rohcd_run32_final.png)
+![rohcd routed, supply grid hidden (run 34)](runs/pictures/rohcd_run34_final.png)
 
 The routed block: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
@@ -20,22 +20,22 @@ east edge.
 the protocol models are in place. The lane is routed to GDS by `make` through a timing ECO and its
 post-route fixes (run 19), and its full `signoff` run (run 21) ends in SIGNOFF PASS, with 0.17 ps of
 setup margin at SS. The top is routed to GDS by `make` on lane views that carry the pins' 320 ps slew
-limit (run 32, the RTL of 37c39be). Its detailed route ends with no violation, and its full `signoff`
-run ends in SIGNOFF OPEN: DRC, LVS, routing, IR drop (VDD 1.48%, VSS 0.93%), the SDC, gate-level
-simulation, equivalence, crossings and power pass, and setup is met in every mode (+5.1 ps at SS).
-Three checks stay open under their rows in `signoff/pending`. Hold misses by 5.8 ps at FF on 16
-endpoints. Ten port registers lie up to 157.6 ps from their mean, and 25 clock pins have up to 146.0 ps
-of slew at TT. After the post-route slew swaps, 113 pins are still over the slew limit at SS, 15 of
-them lane pins. The project's flat timing also reads hold misses on the scan inputs (-35.6 ps at FF)
-and a shift-mode setup miss on `scan_en` into lane 3 (-81.0 ps, review finding DR88), and the flat
-clock tree lands at 408.9 to 674.6 ps against the 500 to 600 ps window. The change that got setup
-closed was to the row mux register's clock gate, which now opens on the ready registers instead of
-the take (DR80). `make proof-rowbus` proves the two versions equal at the row bus outputs. A
-post-route patch for the three open checks (`make top-patch`: clock repeaters on long clock wires,
-clock delays for early port registers, slew and hold buffers, and an incremental route of the changed
-nets) was tried on run 32's route in run 33. Its detailed route kept M1 and M2 spacing markers, so the
-finish stage does not read it yet and run 32's layout stands. Every miss has its row in
-`signoff/pending`, and runs 22 to 33 give the causes found so far.
+limit (run 32, the RTL of 37c39be), then patched and routed again (run 34): the post-route patch adds
+clock repeaters on long clock wires, clock delays for early port registers, slew buffers and hold
+buffers, and routes every signal net again in its guides (clean after 8 passes), and a trim stage swaps
+cell flavours on the result. Its full `signoff` run ends in SIGNOFF OPEN: DRC, LVS, routing, IR drop
+(VDD 1.49%, VSS 0.93%), the SDC, gate-level simulation, equivalence, crossings, power and 17 other
+checks pass, setup is met in every mode (+12.8 ps at SS), and every port register lies within its
+window of the mean. Three checks stay open under their rows in `signoff/pending`. Hold misses by 5.1 ps
+at FF on 11 endpoints (scan hops and payload SRAM inputs in `u_buffer`), 8 clock pins have up to
+61.9 ps of slew at TT against 60, and 73 pins are over the slew limit at SS (7 of them lane pins), on
+long wires. The project's flat timing also reads hold misses on the ports (-26.0 ps at FF on the scan
+inputs, -19.7 ps at SS on `in_tkeep[23]`, both against a port reference that the lanes' short trees
+pull early) and a shift-mode setup miss on `scan_en` into lane 3 (-99.7 ps, review finding DR88, whose
+cause is read in the flow's constraints). The change that got setup closed was to the row mux register's
+clock gate, which now opens on the ready registers instead of the take (DR80). `make proof-rowbus`
+proves the two versions equal at the row bus outputs. Every miss has its row in `signoff/pending`, and
+runs 22 to 34 give the causes found so far.
 
 **RTL freeze is declared on the RTL of 37c39be.** `rtl/` is unchanged since that commit, the runs
 since then call for no RTL change, and coverage runs in CI (`make ci`). From here an RTL change needs a
@@ -56,18 +56,18 @@ strips round it.
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix), for a row's RTP IR packets alternating with two-beat packets (2.497 before the O4 fix), for kept packets alternating with dropped ones, counting both (4.000 before the O5 fix, on one row and on two), and for RTP IR packets alternating with dropped ones on one row (2.500 before the DR63 fix) | top bench `workload`, `ir_row` (its `ir_mixed` and `drop_mixed` parts for O4, O5 and DR63), `signoff run --only lock,design,bench,coverage,mutants` at 33a7860 (bench, 100% lines, 99.864% branches, 29 of 30 mutants); `make ci` in a clean clone at 5f7ce73 for the rest |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,060 synthesized with `NUM_DECODERS` = 2; 39,508 routed after the post-route fixes | runs 02, 08, 19 (14a4dfd) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: met in every mode in `signoff` (+5.1 ps at SS, `in_tkeep[1]` into `u_ingress_input.skid_count[0]_reg`); in the flat session of both levels met in func, -81.0 ps in shift on `scan_en` into lane 3 (DR88) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 32 (37c39be, e23d022) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -5.8 ps at FF in every mode on 16 endpoints (`signoff`), -2.1 ps at SS on 3; -35.6 ps flat at FF on the scan inputs | runs 21 (c6c9ab0), 32 (37c39be, e23d022) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route; 46,001 after the post-route patch (run 34: 11 clock repeaters, 34 clock delay buffers, 75 slew buffers, 715 hold buffers) | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be), 34 (7dfe00d) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+0.17 ps), +6.9 ps in the flow's own report; top routed: met in every mode in `signoff` (+5.1 ps at SS in run 32; +12.8 ps after the patch and trim of run 34); in the flat session of both levels met in func, -99.7 ps in shift on `scan_en` into lane 3 (DR88; -81.0 ps in run 32) | runs 19 (14a4dfd), 21 (signoff on c6c9ab0), 32 (37c39be, e23d022), 34 (7dfe00d) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.4 ps); top routed: -5.1 ps at FF in every mode on 11 endpoints (`signoff`, run 34; -5.8 ps on 16 in run 32), met at TT and SS; flat -26.0 ps at FF on the scan inputs and -19.7 ps at SS on `in_tkeep[23]` | runs 21 (c6c9ab0), 32 (37c39be, e23d022), 34 (7dfe00d) |
 | Partition utilization | 54% | 53.9% after placement, 61.0% routed after the post-route fixes (the floorplan script fails it on the final database) | runs 08, 19 (14a4dfd) |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.06 (322.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 30 (c8f16fc) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 9.99 um (5.99 up to run 29) | run 30 (c8f16fc) |
-| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.6% routed after the post-route setup swaps, 1.9% with the slew swaps as well | runs 19 (14a4dfd), 32 |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top routed: clk sinks 408.9 to 674.6 ps flat at SS (skew 265.8 ps, port registers' mean 599.6 ps, `make check-clock-flat`), port registers up to 157.6 ps from their mean in `signoff` | runs 21 (c6c9ab0), 32 |
-| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 494 of 500 tracks at its fullest cut near its west mouth (99%, over the 75% a strip may use), clock channel 348 of 419 vertical at the crossing (83%); run 32's detailed route ends with no violation after 8 passes; with the lanes' pin slew limit the first global route detoured the header bus round the lanes until the clock channel was widened (runs 27, 29, 30) | runs 31 (9d9faf6), 32 (37c39be) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.48%, VSS 0.93% at 116.7 mW (estimate); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD) | runs 21 (c6c9ab0), 32 |
-| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 32 netlist |
-| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 32 netlist |
+| SLVT share | at most 35% | lane 5.0% routed (`scripts/slvt_share.py` on the run-19 database), top 1.6% routed after the post-route setup swaps, 1.9% with the slew swaps as well, 2.1% after the patch and trim | runs 19 (14a4dfd), 32, 34 (7dfe00d) |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit; top routed: clk sinks 409.5 to 681.7 ps flat at SS (skew 272.2 ps, port registers' mean 599.7 ps, `make check-clock-flat`; 408.9 to 674.6 ps in run 32), every port register within 62.5 ps of the mean in `signoff` after the patch (up to 157.6 ps off in run 32) | runs 21 (c6c9ab0), 32, 34 (7dfe00d) |
+| Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 494 of 500 tracks at its fullest cut near its west mouth (99%, over the 75% a strip may use), clock channel 348 of 419 vertical at the crossing (83%); run 32's detailed route ends with no violation after 8 passes, and so does run 34's patch, which routes every net again; with the lanes' pin slew limit the first global route detoured the header bus round the lanes until the clock channel was widened (runs 27, 29, 30) | runs 31 (9d9faf6), 32 (37c39be) |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.74 mW storm power, 0.11% drop (estimate, SRAM power from the specification); top routed passes: VDD 1.49%, VSS 0.93% at 116.9 mW (estimate, run 34; 1.48% and 0.93% at 116.7 mW in run 32); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD, runs 32 and 34) | runs 21 (c6c9ab0), 32, 34 |
+| Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 32 and run 34 netlists |
+| Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-19 netlist, f139cbe; `make netlist-scan-top`, run 32 and run 34 netlists |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at e23d022 (37c39be RTL) |
 
 Figures that rest on the kit's abstract SRAM models (typical-only Liberty, fake layouts) are estimates.
@@ -103,7 +103,8 @@ gives the same outputs as with the gate on the take, with `scan_en` low (review 
 which needs `sby`, `yosys-smtbmc` and `yices-smt2`.
 
 Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, `-pdn`, `-scan`, `-cts`,
-`-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level), `make lane-views`, `make model`.
+`-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level, `-patch` and `-trim` for the top),
+`make lane-views`, `make model`.
 The `groute` stage repairs timing and routes globally: the lane repairs on the estimate of a first global
 route, and the top repairs on placement estimates and then again on a global route, with each new cell
 moved onto its path round the lanes by `flow/channel_snap.tcl` before the legalizer. `route` routes in detail in the
@@ -114,12 +115,15 @@ again only when the content of its inputs changes. The lane goes through a timin
 register clock skew, slew, setup and hold on the extracted layout, then a full detailed route) and then its
 post-route fixes (`flow/postroute.tcl` with `flow/rohcd_lane.postroute.tcl`: the older SRAM moved off the
 current one, a full detailed route, then cells on paths short of 20 ps swapped to SLVT on the extracted
-layout), from which it is finished. The top keeps its detailed route whole and is finished from the same
-post-route stage (`flow/rohcd.postroute.tcl`: no macro move, cells on paths short of 10 ps swapped to SLVT,
-the drivers of pins over the slew limit swapped to SLVT, then cells on hold-short paths swapped to a slower
-flavour where setup keeps 20 ps), since its swaps move no wire. `make top-patch` runs the top's post-route
-patch (`flow/patch.tcl` with `flow/rohcd.patch.tcl`) on the post-route database as a trial that the finish
-stage does not read (run 33). Build results go to
+layout), from which it is finished. The top's post-route stage keeps its detailed route whole and only
+swaps flavours, which move no wire (`flow/rohcd.postroute.tcl`: no macro move, cells on paths short of 10 ps
+to SLVT, the drivers of pins over the slew limit to SLVT, then cells on hold-short paths to a slower flavour
+where setup keeps 20 ps). The top's post-route patch (`make top-patch`, `flow/patch.tcl` with
+`flow/rohcd.patch.tcl`) then adds clock repeaters on long clock wires, clock delays for early port
+registers, slew buffers and hold buffers on the extracted layout, and routes every signal net again in its
+guides. The trim stage (`make top-trim`, `flow/postroute.tcl` with `flow/rohcd.trim.tcl`) swaps flavours on
+the patched layout, a macro's own clock chain and the drivers of slow clock pins among them, and the top is
+finished from it (run 34). Build results go to
 `build/`. The top is built on the routed lane's views; `LANE_VIEW_STAGE=cts` starts it on the lane's clock-tree views instead.
 `flow/views.tcl` writes each corner's timing view in a session of its own and gives every lane pin the cells' 320 ps
 slew limit, which `write_timing_model` leaves out, so that the top repairs and checks the slew into and out of a lane.
