@@ -151,10 +151,10 @@ set fast [sta::find_scene ff]
 
 # Speed a macro's own clock chain where the macro misses hold
 # Where a macro's clock arrives late against its inputs, the buffers that feed its clock pin alone are swapped to
-# SLVT, from the pin back, one at a time until the macro's pins keep the hold margin; a swap that leaves them under
-# the setup floor at SS is taken back and ends the chain. A clock repeater of the post-route patch between the
-# payload SRAMs' clock delay chains and their pins put the SRAMs' clock 27 ps later and left 196 of their inputs
-# short of hold at FF (run 34).
+# SLVT, from the pin back, one at a time until the macro's inputs keep the hold margin; a swap that leaves the macro
+# under the setup floor at SS, or its outputs' paths short of hold, is taken back and ends the chain. A clock
+# repeater of the post-route patch between the payload SRAMs' clock delay chains and their pins put the SRAMs'
+# clock 27 ps later and left 196 of their inputs short of hold at FF (run 34).
 proc single_chain {pin} {
   set chain {}
   while {1} {
@@ -175,6 +175,17 @@ proc single_chain {pin} {
   }
   return $chain
 }
+# Worst slack of a cell's input or output pins, slack_min for hold or slack_max for setup
+proc worst_side_slack {cell direction property} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set macro_clock_swaps {}
 if {[info exists macro_clock_swap] && $macro_clock_swap} {
   foreach inst [$block getInsts] {
@@ -183,9 +194,12 @@ if {[info exists macro_clock_swap] && $macro_clock_swap} {
     }
     set cell [get_cells [$inst getName]]
     foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
-      set before [worst_pin_slack $inst slack_min]
+      # Hold at the macro's inputs is what the swaps mend; the paths from its outputs lose the same hold, so a swap
+      # that takes them under the floor, or lower than they were, is taken back too
+      set before [worst_side_slack $cell input slack_min]
+      set outputs_before [worst_side_slack $cell output slack_min]
       foreach buffer [single_chain $clock_pin] {
-        if {[worst_pin_slack $inst slack_min] >= $macro_clock_hold_margin} {
+        if {[worst_side_slack $cell input slack_min] >= $macro_clock_hold_margin} {
           break
         }
         set faster [slvt_master $buffer]
@@ -194,14 +208,16 @@ if {[info exists macro_clock_swap] && $macro_clock_swap} {
         }
         set old_master [[$buffer getMaster] getName]
         $buffer swapMaster $faster
-        if {[worst_pin_slack $inst slack_max] < $macro_clock_setup_floor} {
+        if {[worst_pin_slack $inst slack_max] < $macro_clock_setup_floor
+            || [worst_side_slack $cell output slack_min] < min($swap_hold_floor, $outputs_before)} {
           $buffer swapMaster [[ord::get_db] findMaster $old_master]
           break
         }
         dict set macro_clock_swaps [$buffer getName] $old_master
       }
-      puts [format "%s: %s clock chain, hold %.1f to %.1f ps, setup %.1f ps" $stage_to [get_full_name $clock_pin] \
-        $before [worst_pin_slack $inst slack_min] [worst_pin_slack $inst slack_max]]
+      puts [format "%s: %s clock chain, input hold %.1f to %.1f ps, output hold %.1f ps, setup %.1f ps" $stage_to \
+        [get_full_name $clock_pin] $before [worst_side_slack $cell input slack_min] \
+        [worst_side_slack $cell output slack_min] [worst_pin_slack $inst slack_max]]
     }
   }
   puts "$stage_to: [dict size $macro_clock_swaps] macro clock chain buffers to SLVT"
