@@ -257,6 +257,12 @@ run judged (the lane's are run 19's).
      - passes: worst 1.18% at 1.25 times storm power, ``u_lane2`` VDD,
        against 3%
 
+The macro clock step first read the worst hold over all of a macro's pins;
+daf29e5 makes it mend the inputs' hold and take back a swap that cuts the
+outputs' paths under the hold floor. Run again on the patched layout, the
+trim wrote the same database byte for byte (the payload SRAMs' output paths
+keep 134.8 and 145.4 ps of hold), so this record stands for that commit.
+
 A second trim with the hold swaps' setup floor at 10 ps instead of 20 wrote
 a database byte for byte equal to the first, so the floor is not what
 leaves the 56 paths unswapped; the setting was taken back.
