@@ -80,13 +80,13 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.key
 	$$(call run_openroad,$(1),finish,FINISH_FROM=$(3))
 endef
 
-# Post-route fixes on a routed stage, with the level's own settings
+# Post-route fixes on a routed stage (2) as the stage (3), with the level's post-route settings and those of the stage
 define postroute_rules
-$(BUILD)/$(1)/postroute.key: $(BUILD)/$(1)/$(2).odb flow/postroute.tcl flow/post_edit.tcl flow/$(1).postroute.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+$(BUILD)/$(1)/$(3).key: $(BUILD)/$(1)/$(2).odb flow/postroute.tcl flow/post_edit.tcl $(sort flow/$(1).postroute.tcl flow/$(1).$(3).tcl) $(SESSION) $$(call level_inputs,$(1)) FORCE
 	$$(write_key)
 
-$(BUILD)/$(1)/postroute.odb: $(BUILD)/$(1)/postroute.key
-	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=$(2))
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).key
+	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=$(2) POSTROUTE_TO=$(3),$(3))
 endef
 
 # Post-route patch on the post-route database, with the level's own settings
@@ -96,15 +96,6 @@ $(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/post_ed
 
 $(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.key
 	$$(call run_openroad,$(1),patch,PATCH_FROM=postroute)
-endef
-
-# Flavour swaps on the post-route patch's layout, by the post-route stage's script with the level's trim settings
-define trim_rules
-$(BUILD)/$(1)/trim.key: $(BUILD)/$(1)/patch.odb flow/postroute.tcl flow/post_edit.tcl flow/$(1).postroute.tcl flow/$(1).trim.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
-	$$(write_key)
-
-$(BUILD)/$(1)/trim.odb: $(BUILD)/$(1)/trim.key
-	$$(call run_openroad,$(1),postroute,POSTROUTE_FROM=patch POSTROUTE_TO=trim,trim)
 endef
 
 define level_rules
@@ -123,11 +114,12 @@ endef
 # The lane is finished from the post-route fixes on its timing ECO. The top is finished from the flavour swaps on its
 # post-route patch, which edits the layout of the post-route fixes on its routed database and routes every net
 # again (run 34).
-$(eval $(call postroute_rules,$(LANE_LEVEL),eco))
+$(eval $(call postroute_rules,$(LANE_LEVEL),eco,postroute))
 $(eval $(call level_rules,$(LANE_LEVEL),,,,postroute))
-$(eval $(call postroute_rules,$(TOP_LEVEL),route))
+$(eval $(call postroute_rules,$(TOP_LEVEL),route,postroute))
 $(eval $(call patch_rules,$(TOP_LEVEL)))
-$(eval $(call trim_rules,$(TOP_LEVEL)))
+# Flavour swaps on the post-route patch's layout, by the post-route stage's script with the level's trim settings
+$(eval $(call postroute_rules,$(TOP_LEVEL),patch,trim))
 $(eval $(call level_rules,$(TOP_LEVEL),$(LANE_VIEWS),$(BUILD)/$(LANE_LEVEL)/final.gds,$(BUILD)/$(LANE_LEVEL)/synth.v,trim))
 
 # Lane views: abstract LEF once, and each corner's timing model in a session of its own

@@ -117,10 +117,17 @@ if {[llength $macro_moves]} {
 read_routed_spef $routed_db $build_dir/${stage_to}_routed.spef
 report_stage ${stage_to}_routed
 
-# Worst slack of an instance's pins, slack_min for hold or slack_max for setup
-proc worst_pin_slack {inst property} {
+# Worst slack of an instance's pins, slack_min for hold or slack_max for setup, of its input or output pins alone
+# where a direction is given
+proc worst_pin_slack {inst property {direction ""}} {
+  set cell [get_cells [$inst getName]]
+  if {$direction eq ""} {
+    set pins [get_pins -of_objects $cell]
+  } else {
+    set pins [get_pins -of_objects $cell -filter "direction == $direction"]
+  }
   set worst 1e9
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+  foreach pin $pins {
     set slack [get_property $pin $property]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
@@ -175,17 +182,6 @@ proc single_chain {pin} {
   }
   return $chain
 }
-# Worst slack of a cell's input or output pins, slack_min for hold or slack_max for setup
-proc worst_side_slack {cell direction property} {
-  set worst 1e9
-  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
-    set slack [get_property $pin $property]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 set macro_clock_swaps {}
 if {[info exists macro_clock_swap] && $macro_clock_swap} {
   foreach inst [$block getInsts] {
@@ -196,10 +192,10 @@ if {[info exists macro_clock_swap] && $macro_clock_swap} {
     foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
       # Hold at the macro's inputs is what the swaps mend; the paths from its outputs lose the same hold, so a swap
       # that takes them under the floor, or lower than they were, is taken back too
-      set before [worst_side_slack $cell input slack_min]
-      set outputs_before [worst_side_slack $cell output slack_min]
+      set before [worst_pin_slack $inst slack_min input]
+      set outputs_before [worst_pin_slack $inst slack_min output]
       foreach buffer [single_chain $clock_pin] {
-        if {[worst_side_slack $cell input slack_min] >= $macro_clock_hold_margin} {
+        if {[worst_pin_slack $inst slack_min input] >= $macro_clock_hold_margin} {
           break
         }
         set faster [slvt_master $buffer]
@@ -209,15 +205,15 @@ if {[info exists macro_clock_swap] && $macro_clock_swap} {
         set old_master [[$buffer getMaster] getName]
         $buffer swapMaster $faster
         if {[worst_pin_slack $inst slack_max] < $macro_clock_setup_floor
-            || [worst_side_slack $cell output slack_min] < min($swap_hold_floor, $outputs_before)} {
+            || [worst_pin_slack $inst slack_min output] < min($swap_hold_floor, $outputs_before)} {
           $buffer swapMaster [[ord::get_db] findMaster $old_master]
           break
         }
         dict set macro_clock_swaps [$buffer getName] $old_master
       }
       puts [format "%s: %s clock chain, input hold %.1f to %.1f ps, output hold %.1f ps, setup %.1f ps" $stage_to \
-        [get_full_name $clock_pin] $before [worst_side_slack $cell input slack_min] \
-        [worst_side_slack $cell output slack_min] [worst_pin_slack $inst slack_max]]
+        [get_full_name $clock_pin] $before [worst_pin_slack $inst slack_min input] \
+        [worst_pin_slack $inst slack_min output] [worst_pin_slack $inst slack_max]]
     }
   }
   puts "$stage_to: [dict size $macro_clock_swaps] macro clock chain buffers to SLVT"
@@ -325,12 +321,22 @@ if {$slew_swap && [llength $over]} {
 # After the post-route patch, 9 register clock pins on leaf nets routed again read 58 to 63 ps at TT against 60
 # (run 34). A faster flavour of the driver sharpens the edge into the wire and moves no wire. A swap is taken back
 # where a register on the net falls under the hold floor at FF or the setup floor at SS, or lower than it was.
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach pin [get_pins -quiet */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
 proc clock_slew_swaps {limit} {
   set swapped {}
   set taken_back 0
-  foreach pin [get_pins -quiet */CLK] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $limit} {
+  foreach pin [slow_clock_pins $limit] {
+    # A swap made for an earlier pin may have brought this one under the limit
+    if {[get_property $pin slew_max] <= $limit} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -370,22 +376,12 @@ proc clock_slew_swaps {limit} {
   }
   return [list $swapped $taken_back]
 }
-proc clock_pins_over {limit} {
-  set count 0
-  foreach pin [get_pins -quiet */CLK] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $limit} {
-      incr count
-    }
-  }
-  return $count
-}
 set clock_swaps {}
 if {[info exists clock_slew_swap_limit]} {
-  puts "$stage_to: [clock_pins_over $clock_slew_swap_limit] clock pins over $clock_slew_swap_limit ps at SS"
+  puts "$stage_to: [llength [slow_clock_pins $clock_slew_swap_limit]] clock pins over $clock_slew_swap_limit ps at SS"
   lassign [clock_slew_swaps $clock_slew_swap_limit] clock_swaps taken_back
   puts "$stage_to: [dict size $clock_swaps] clock drivers to SLVT for clock-pin slew, $taken_back taken back,\
-    [clock_pins_over $clock_slew_swap_limit] clock pins over $clock_slew_swap_limit ps at SS"
+    [llength [slow_clock_pins $clock_slew_swap_limit]] clock pins over $clock_slew_swap_limit ps at SS"
 }
 
 # Swap cells on hold-short paths to a slower flavour
