@@ -1458,7 +1458,8 @@ header bus (536 wires over 501 tracks at its fullest cut in the first global
 route of run 13). The floorplan therefore keeps the mux (291 cells in
 run 31's placement) in a placement region in the south-west corner, from the core
 edge to the lanes and up to 38 um (inside the south strip), and the
-``in_*`` pins at the south end of the west edge below 100 um. From the corner
+``in_*`` pins at the south end of the west edge, spread evenly from 40 to
+100 um and alternating between M4 and M6 (``flow/rohcd.floorplan.tcl``). From the corner
 the south strip is the shorter way east. The floorplan also puts the 256
 held-beat registers in the region, but the scan stage replaces every register
 by its scan twin, and the new instances join no group, so those registers are

@@ -263,6 +263,11 @@ global_connect
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
+# At the top, each round delays a unit by 60% of what it lacks, and by one buffer at least where it lacks a whole step.
+# With the full count in one round, the top's 182 units spread from 577.2 to 705.0 ps against the 606.8 ps target
+# after the first round (run 41), up to 98.2 ps late, since the chains' buffers took more than the 18 ps step and a
+# round only adds delay. A partition delays by the full count, as before.
+set delay_share [expr {[llength $blocks] ? 0.6 : 1.0}]
 for {set round 0} {$round < 3} {incr round} {
   lassign [tree_units [[$block findBTerm clk] getNet]] has_gate free_registers branches
   if {!$has_gate} {
@@ -288,8 +293,9 @@ for {set round 0} {$round < 3} {incr round} {
     [llength $gates] [lindex $means 0] [lindex $means end] $target]
   set delayed 0
   foreach {root mean size} $units {
-    set count [expr {int(($target - $mean) / $clock_delay_step)}]
-    if {$target - $mean > 10.0 && $count > 0} {
+    set short [expr {$target - $mean}]
+    set count [expr {max(int($delay_share * $short / $clock_delay_step), int($short >= $clock_delay_step))}]
+    if {$short > 10.0 && $count > 0} {
       delay_root $root unit_delay_${round}_[incr delayed] $count
     }
   }

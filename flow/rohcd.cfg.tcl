@@ -13,6 +13,7 @@ set east_strip 80.0
 set north_strip 32.0
 set south_strip 40.0
 set central_channel 12.0
+set ingress_pin_bottom 40.0
 set ingress_pin_top 100.0
 set mux_region_top 38.0
 # The clock channel's crossing with the central channel is where the window's repeaters and the clock arms change

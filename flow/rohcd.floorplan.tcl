@@ -147,15 +147,36 @@ set clock_x [expr {0.012 + round(($west_x + $lane_width + $clock_channel / 2 - 0
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.2] -pin_size {0.024 0.4}
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0.2] -pin_size {0.024 0.4}
 
-# Bring ingress in at the south end of the west edge, beside the payload mux below, and send egress out on the east
-# edge
-set_io_pin_constraint -pin_names [get_ports {in_*}] -region left:[format %.3f $core_lly]-[format %.3f $ingress_pin_top]
+# Send egress out on the east edge; ingress comes in at the south end of the west edge, beside the payload mux below
+# (placed after these constraints)
 set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:*
 
 # Put feedback and the ring on the north edge, and the test ports south around the clock
 set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[format %.3f $west_x]-[format %.3f $clock_x]
 set_io_pin_constraint -pin_names [get_ports {fb_*}] -region top:[format %.3f $clock_x]-[format %.3f [expr {$east_x + $lane_width}]]
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[format %.3f [expr {$clock_x - 40.0}]]-[format %.3f [expr {$clock_x + 40.0}]]
+
+# Spread the ingress pins evenly from ingress_pin_bottom to ingress_pin_top, alternating between M4 and M6 on their
+# tracks, in the order of their names. Placed by place_pins, 213 of the 307 stood on M4 within 33 um (66.8 to
+# 100.0 um) and 94 on M6, and the global route after the hold repair of run 41 overflowed by 794 tracks, 96 of its 133
+# gcells horizontally, within 7 um of the west edge there. Pins placed here stay where they are in the pin placement
+# of the scan stage.
+set ingress_pins [lsort -dictionary [lmap port [get_ports {in_*}] {get_name $port}]]
+set ingress_step [expr {($ingress_pin_top - $ingress_pin_bottom) / [llength $ingress_pins]}]
+set index 0
+foreach name $ingress_pins {
+  set y [expr {$ingress_pin_bottom + ($index + 0.5) * $ingress_step}]
+  if {$index % 2 == 0} {
+    place_pin -pin_name $name -layer M4 -location [list 0.042 [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]] \
+      -pin_size {0.084 0.024}
+  } else {
+    place_pin -pin_name $name -layer M6 -location [list 0.0345 [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]] \
+      -pin_size {0.069 0.032}
+  }
+  incr index
+}
+puts [format "floorplan: %d ingress pins from %.1f to %.1f um, %.3f um apart" [llength $ingress_pins] \
+  $ingress_pin_bottom $ingress_pin_top $ingress_step]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
