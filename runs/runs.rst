@@ -429,3 +429,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 794 (133 gcells at the ingress's input pins)
      - not routed
      - not read
+   * - 42
+     - rohcd
+     - d12d19b (ingress pins spread from 40 to 100 um, unit balance in 60% shares), run 40's lane views
+     - synthesis to global route (no overflow); the detailed route and later stages follow in the record
+     - +0.2 (estimate, global route)
+     - 0
+     - +5.9 (estimate, global route)
+     - 0
+     - not yet routed
+     - 6,111
