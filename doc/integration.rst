@@ -27,7 +27,7 @@ the block on M1 to M9.
    * - Edge
      - Ports
      - Connects to
-   * - west, from 1.08 to 100 um
+   * - west, from 40 to 100 um, evenly spaced
      - ``in_*``
      - deciphering block
    * - east

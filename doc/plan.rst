@@ -1625,9 +1625,9 @@ block's centre.
    * - Edge
      - Ports
      - Layers
-   * - west, below 100 um
-     - ``in_*`` (307 pins)
-     - M4 and M6
+   * - west, from 40 to 100 um
+     - ``in_*`` (307 pins, 0.195 um apart)
+     - M4 and M6, alternating
    * - east
      - ``out_*`` (595 pins)
      - M4 and M6

@@ -127,7 +127,8 @@ Other targets: `make lane-place`, `make top-place` (and `-synth`, `-floorplan`, 
 `-groute`, `-route`, `-eco`, `-postroute`, `-final` for either level, `-patch` and `-trim` for the top),
 `make lane-views`, `make model`.
 The `cts` stage builds the clock tree and balances it by measurement: each clock gate's registers and each
-free branch as a unit, then at the top every register that its unit leaves more than 20 ps early, then the
+free branch as a unit (at the top by 60% of what a unit lacks in each of three rounds, since a chain's buffers there
+take more than the step that counts them), then at the top every register that its unit leaves more than 20 ps early, then the
 SRAM clock pins and the lanes against the top's registers (`flow/cts.tcl`). The `groute` stage repairs
 timing and routes globally: the lane repairs on the estimate of a first global route, and the top repairs
 on placement estimates and then again on a global route, setup twice there so that the second repair sees
