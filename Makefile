@@ -91,7 +91,7 @@ endef
 
 # Post-route patch on the post-route database, with the level's own settings
 define patch_rules
-$(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/post_edit.tcl flow/patch_clock.tcl flow/patch_timing.tcl flow/$(1).patch.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
+$(BUILD)/$(1)/patch.key: $(BUILD)/$(1)/postroute.odb flow/patch.tcl flow/post_edit.tcl flow/patch_clock.tcl flow/patch_timing.tcl flow/channel_snap.tcl flow/$(1).patch.tcl $(SESSION) $$(call level_inputs,$(1)) FORCE
 	$$(write_key)
 
 $(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/patch.key

@@ -91,12 +91,23 @@ if {![llength $blocks]} {
         repair_timing -setup -setup_margin $setup_margin
       }
       hold {
+        # The level's delay cells serve this repair only (hold_delay_cells in its route settings)
+        if {[info exists hold_delay_cells]} {
+          unset_dont_use $hold_delay_cells
+        }
         repair_hold_repeated $hold_margin 40
+        if {[info exists hold_delay_cells]} {
+          set_dont_use $hold_delay_cells
+        }
       }
     }
     global_route -start_incremental
     channel_snap::place_new_cells $legalize_displacement
-    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$step.rpt
+    # Keep the database of an incremental route that fails, so that its congestion can be read
+    if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_$step.rpt} message]} {
+      write_db $build_dir/groute_failed.odb
+      error "groute: the incremental global route after the $step repair failed, database kept as groute_failed.odb: $message"
+    }
     estimate_parasitics -global_routing
     report_stage route_global_$step
   }

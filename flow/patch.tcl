@@ -19,6 +19,24 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 read_routed_spef $build_dir/$::env(PATCH_FROM).odb $build_dir/patch_start.spef
 report_stage patch_start
 
+# New cells stand on their nets' paths round the lanes (channel_snap.tcl), as at global route. The slew repair put its
+# buffers on the straight line over the lanes, the legalizer carried them up to 136.2 um into the strips, and 78 pins
+# were then over the slew limit at SS, the worst on nets of about 210 um from those buffers (run 42). With every net
+# routed again, the fill is taken out of every row and placed again after the edits, since channel_snap's bins count
+# placed cells and would find every row full.
+source $flow_dir/channel_snap.tcl
+if {$patch_reroute eq "all"} {
+  set fill_taken_out 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      odb::dbInst_destroy $inst
+      incr fill_taken_out
+    }
+  }
+  puts "patch: $fill_taken_out fill cells taken out of every row"
+}
+channel_snap::init
+
 proc location {inst} {
   lassign [$inst getLocation] x y
   set master [$inst getMaster]
@@ -141,6 +159,7 @@ proc clock_nets {} {
 source $flow_dir/patch_clock.tcl
 source $flow_dir/patch_timing.tcl
 report_stage patch_edited
+channel_snap::report_displacement $build_dir/reports/patch_channel_snap.txt
 
 # Take the fill out only round the new and resized cells, so that the routed wires elsewhere keep the fill that
 # they were routed beside. Filling every row again changed 531 of the route's fill cells, and the first trial's

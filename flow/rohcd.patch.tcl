@@ -22,8 +22,13 @@ set patch_wire_cap 0.18
 set patch_pin_cap 1.0
 
 # Hold margin at FF for the hold buffers: sign-off read the flow's estimate within 1.2 ps at FF in run 32, and the
-# margin also covers the change of every net's parasitics when all nets are routed again (patch_reroute all)
+# margin also covers the change of every net's parasitics when all nets are routed again (patch_reroute all). At 20
+# ps, on run 42's post-route database, the repair put in 5,119 delay cells and ended at +12.4 ps (run 45's trial).
 set patch_hold_margin 10
+
+# Delay cells that the hold repair may use, which the kit's list of cells not to use otherwise bars: about 35 ps at
+# FF into a register's pin for 1.4 times the area of a BUFx2, which gives about 13, so fewer cells for the margin
+set patch_hold_delay_cells [lmap vt $vt_flavours {string cat HB*xp67_ASAP7_75t_ $vt}]
 
 # Setup margin at SS that the hold buffers leave, in the flow's estimate
 set patch_setup_margin 15

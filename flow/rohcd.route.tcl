@@ -12,3 +12,10 @@ set droute_end_iter 8
 
 # Route globally and repair on 4 threads, since global routing and repair use one thread for most of their time
 set groute_threads 4
+
+# Delay cells for the hold repair on the global route, which the kit's list of cells not to use otherwise bars. At FF,
+# HB4xp67 gives about 35 ps into a register's data pin for 1.4 times the area of BUFx2, which gives about 13. The
+# repair's 1,955 BUFx2 put 1,064 cells within 20 um of the ingress's input pins on the west edge, beside the tree's
+# own hold cells; the full global route that followed detoured the ingress's nets and clocks there (a data net of
+# 1,101 ps and the held clock 928 ps late at SS), and the incremental routes of runs 39, 41 and 44 did not end (run 45).
+set hold_delay_cells [lmap vt $vt_flavours {string cat HB*xp67_ASAP7_75t_ $vt}]
