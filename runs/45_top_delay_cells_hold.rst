@@ -78,6 +78,54 @@ Stage lines
 In the patch, ``channel_snap`` moved 97 of the first 102 new cells onto their
 paths (the clock repeaters and the first slew buffers) and 283 of the 351
 hold cells, with no cell carried more than 20 um by the legalizer.
+   * - patch, routed (every signal net again)
+     - not run
+     - 0 violations after its eighth pass, 70 minutes on 12 threads, 27.4 GB at its peak
+   * - trim, on the routed SPEF
+     - not run
+     - +12.5 / +0.1; 142 pins over the slew limit at SS, 41 drivers to SLVT, 113 left; 47 cells slower for hold; 46,089 cells, SLVT 2.0% of cells
 
-The patch's detailed route, the trim, the GDS and ``signoff`` of this top
-were still running when this part of the record was written.
+Sign-off
+--------
+
+``signoff run signoff/rohcd.toml -j 12`` on the final database ends in
+SIGNOFF FAIL. Excerpts of its log:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 113 pins over; worst wire26253/A 0.5916 ns (at most 0.32), place15326/A 0.5429 ns
+           fail slew/func/TT: 92 pins over; worst wire26253/A 0.5462 ns
+           fail slew/func/FF: 91 pins over; worst wire26253/A 0.5212 ns
+   OPEN  slack        52 of 54 items passed
+           fail setup/func/SS: -0.009539 ns (at least 0), in_tkeep[4] to u_ingress_input.skid_count[1]_reg/D; 3 of 16614 endpoints miss, by 0.01519 ns in all
+           fail setup/bist/SS: the same
+   FAIL  clocks       20 of 24 items passed
+           fail port_skew/func/SS/clk: 0.062952 ns (at most 0.0625), rebuilt_ready[1]_reg/CLK at 0.6504, mean 0.5875; 1 of 1388 port registers over
+           fail port_skew/func/FF/clk: 0.062724 ns (at most 0.0625), beat_data[108]_reg/CLK at 0.4559, mean 0.3932; 7 of 1388 port registers over
+   PASS  drc          3 of 3 items passed, 1417 s
+   PASS  ir           drop/VDD 1.5156 % (at most 1.9), drop/VSS 0.93857 %
+   PASS  lvs, routing, equiv, rtl, gatesim, power, sdc, exceptions, crossings, coverage, mutants, macros, record
+   SIGNOFF FAIL rohcd (not signed off): 27 passed; failed: clocks; open: slack, electrical
+
+Hold is met in every mode and corner (+2.3 ps at FF), where run 42 missed
+it by 4.0 ps on two scan hops. Power is 116.75 mW (estimate). The setup miss is on input port paths into the ingress at
+SS, which the trim read at +12.5 ps on its own estimate. The slew misses are
+more than run 42's 78. The worst pins are the inputs of buffers from
+placement and the global route (``place15326``, ``place15302``), on nets
+that were routed before the patch; the post-route swaps left 175 pins over,
+and the patch's slew repair, with its buffers now on their paths round the
+lanes, left 142 after its route. Why its repair leaves those inputs over
+the limit was not read. The port registers' skew misses the window by
+0.45 ps at SS on one late register; the patch delays early port registers
+only, and found 185 more than 50 ps after the mean at SS. The mutant run
+reports one survivor at the top, ``start`` stuck at 0 in ``u_top_bist``'s
+``running`` (``rtl/top/rohcd_top_bist.sv`` line 87), which has no test yet.
+
+.. figure:: pictures/rohcd_run45_final.png
+   :width: 80%
+
+   Run 45's top, routed (``scripts/layout_picture.tcl``, width 900).
+
+What was not run: the project's flat timing and clock scripts on this
+layout, and a further patch for the slew, setup and skew misses above.

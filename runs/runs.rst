@@ -459,3 +459,13 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - not read
      - not routed
      - 5,971 (flow, before hold repair)
+   * - 45
+     - rohcd
+     - 062c70a flow (delay cells for hold at global route, patch cells placed on their paths), run 43's lane views; from run 44's clock tree
+     - global route, routed, post-route swaps, patch with a full route, trim, GDS and a full signoff run (SIGNOFF FAIL: setup at SS, slew and port clock skew open)
+     - -9.5 (signoff, 3 endpoints at SS)
+     - -15.2 (signoff, SS)
+     - met (signoff)
+     - 0 (global route)
+     - 0 routing markers
+     - 6,114 (flow)

@@ -9,7 +9,7 @@ The block is four identical lane partitions (`rohcd_lane`, 256 contexts and thre
 and a top (`rohcd`: ingress, payload buffer, tag FIFO, row buses, egress, feedback builder, ring),
 built in ASAP7 at 800 MHz with the project's own Yosys and OpenROAD flow.
 
-![rohcd routed (run 42, on the lane of run 40)](runs/pictures/rohcd_run42_final.png)
+![rohcd routed (run 45, on the lane of run 43)](runs/pictures/rohcd_run45_final.png)
 
 The routed block: the four lanes in a 2 x 2 array around the central and clock
 channels, the tag FIFO and the two payload SRAMs stacked from the south strip up on the east side with
@@ -26,25 +26,22 @@ of these. The lane is routed to GDS by `make` on that RTL through a timing ECO a
 (run 43), and its full `signoff` run ends in SIGNOFF PASS, with 12.1 ps of setup margin at SS and
 5.6 ps of hold at FF.
 
-The top holds four lanes, so it is built again on run 43's lane views. That build (run 44) reached
-the global route, where setup and hold were repaired on the estimates (+0.6 and +6.5 ps), and its last
-incremental global route, congested at the ingress's clock nets, was stopped after 95 minutes; the
-detailed route, the patch and `signoff` of the top on this lane are still to run. The last finished
-top, run 42, holds the lane of run 40, from before the RND = 0 formats, and what follows is what it
-measured. It was routed to GDS by `make` with the ingress pins spread from 40 to 100 um on the west
-edge, then patched (clock repeaters, clock delays for early port registers, slew and hold buffers, and
-every signal net routed again) and trimmed by flavour swaps. Its full `signoff` run ended in SIGNOFF
-FAIL with 24 checks passed, among them DRC, LVS, routing, equivalence, gate-level simulation, the SDC,
-coverage and mutants, and the clock checks, where every port register lies within its window of the
-mean. Setup is met in every mode (+17.7 ps at SS). Hold misses by 4.0 ps at FF on two scan hops in the
-south row bus, and 78 pins are over the 320 ps slew limit at SS (up to 584.3 ps), most of them on nets
-of slew buffers that the patch's legalization moved up to 136.2 um from where they were timed. The
-power and IR checks failed to run because the bench vectors were rewritten while that run read them;
-run again alone they pass (116.85 mW, IR drop 1.51% on VDD and 0.94% on VSS, estimates). Each miss
-has its row in `signoff/pending`. The project's flat timing last ran on the layouts of run 34, where
-it read hold misses on the ports against the flat session's port reference and a shift-mode setup
-miss on `scan_en` into lane 3 (-99.7 ps, review finding DR88); the flow has bounded `scan_en`'s setup
-at the top since f66270f, and the flat check has not yet run on a top built with the bound.
+The top holds four lanes, so it is built again on run 43's lane views (run 45). It was routed to GDS
+by `make` with 0 routing violations: its hold repair on the global route uses the kit's HB delay cells,
+which took the cells in front of the ingress's input pins from 1,064 to 368 and let the incremental
+global route end, and its post-route patch places its new cells on their nets' paths round the lanes.
+Its full `signoff` run ends in SIGNOFF FAIL. Hold is met in every mode and corner (+2.3 ps), and setup in mode
+shift and at TT and FF; setup misses by 9.5 ps at SS on 3 endpoints from `in_tkeep[4]` into the
+ingress. 113 pins are over the 320 ps slew limit at SS (up to 591.6 ps), most of them inputs of
+buffers from placement on nets routed before the patch, and the port registers' clock arrival lies
+up to 62.95 ps from their mean, against 62.5 (1 register at SS, 7 at FF). DRC, LVS, routing,
+equivalence, gate-level simulation, power and IR drop, the SDC, coverage and mutants pass; one top
+mutant survives (`start` stuck at 0 in `u_top_bist`'s `running`, rtl/top/rohcd_top_bist.sv line 87)
+and has no test yet. Each miss has its row in `signoff/pending`. The project's flat timing last ran on
+the layouts of run 34, where it read hold misses on the ports against the flat session's port
+reference and a shift-mode setup miss on `scan_en` into lane 3 (-99.7 ps, review finding DR88); the
+flow has bounded `scan_en`'s setup at the top since f66270f, and the flat check has not yet run on a
+top built with the bound.
 
 **RTL freeze is declared on the RTL of 37c39be, with two changes since.** The lane's reading of the
 RFC 3095 formats above was mended in 47f5852 and 1f43ece, and in 0da9c8b for the RND = 0 formats, each
@@ -67,16 +64,16 @@ clock channels and the strips round it.
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix), for a row's RTP IR packets alternating with two-beat packets (2.497 before the O4 fix), for kept packets alternating with dropped ones, counting both (4.000 before the O5 fix, on one row and on two), and for RTP IR packets alternating with dropped ones on one row (2.500 before the DR63 fix) | top bench `workload`, `ir_row` (its `ir_mixed` and `drop_mixed` parts for O4, O5 and DR63), `signoff run --only lock,design,bench,coverage,mutants` at 33a7860 (bench, 100% lines, 99.864% branches, 29 of 30 mutants); `make ci` in a clean clone at 5f7ce73 for the rest |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,164 synthesized with `NUM_DECODERS` = 2 (`signoff` size; 29,012 before the RND = 0 formats, 30,057 before the earlier format corrections); 40,576 routed after the post-route swaps | run 43 (0da9c8b RTL, 02f2482 flow) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route; 46,001 after the post-route patch (run 34: 11 clock repeaters, 34 clock delay buffers, 75 slew buffers, 715 hold buffers); 47,738 after the patch and trim of run 42 | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be), 34 (7dfe00d), 42 (d12d19b) |
-| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+12.1 ps), +19.4 ps in the flow's own report; top routed: met in every mode in `signoff` (+17.7 ps at SS, run 42, on run 40's lane); in the flat session of both levels (run 34) met in func, -99.7 ps in shift on `scan_en` into lane 3 (DR88) | runs 43 (lane), 42 (top), 34 (flat) |
-| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.6 ps); top routed: -4.0 ps at FF in every mode on 2 endpoints (`signoff`, run 42; -5.1 ps on 11 in run 34), met at TT and SS; flat (run 34) -26.0 ps at FF on the scan inputs and -19.7 ps at SS on `in_tkeep[23]` | runs 43 (lane), 42 (top), 34 (flat) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route; 46,001 after the post-route patch (run 34: 11 clock repeaters, 34 clock delay buffers, 75 slew buffers, 715 hold buffers); 47,738 after the patch and trim of run 42; 46,089 after those of run 45 (flow report), 942 of them from the hold repair on the global route with delay cells | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be), 34 (7dfe00d), 42 (d12d19b), 45 (062c70a) |
+| Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+12.1 ps), +19.4 ps in the flow's own report; top routed on run 43's lane: -9.5 ps at SS in func and bist on 3 endpoints from `in_tkeep[4]`, met in shift and at TT and FF (`signoff`, run 45; +17.7 ps at SS in run 42, on run 40's lane); in the flat session of both levels (run 34) met in func, -99.7 ps in shift on `scan_en` into lane 3 (DR88) | runs 43 (lane), 45 and 42 (top), 34 (flat) |
+| Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.6 ps); top routed: met in every mode and corner (+2.3 ps at FF, `signoff`, run 45; -4.0 ps at FF on 2 endpoints in run 42, -5.1 ps on 11 in run 34); flat (run 34) -26.0 ps at FF on the scan inputs and -19.7 ps at SS on `in_tkeep[23]` | runs 43 (lane), 45 (top), 34 (flat) |
 | Partition utilization | 54% | 55.0% after placement, 62.4% routed after the post-route swaps (the floorplan script fails it on the final database) | run 43 |
 | Aspect ratio | block at most 1.3, partition at most 2 | block 1.06 (322.33 x 343.17 um), lane 1.27 (102.168 x 129.6 um) | runs 08, 30 (c8f16fc) |
 | Top channels | at most 12 um | central 11.88 um, clock channel 9.99 um (5.99 up to run 29) | run 30 (c8f16fc) |
-| SLVT share | at most 35% | lane 6.3% routed (`scripts/slvt_share.py` on the run-43 database), top 1.3% after the patch and trim (run 42) | runs 43 (lane), 42 (top) |
-| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit (run 43); top routed: clk sinks 409.5 to 681.7 ps flat at SS (skew 272.2 ps, port registers' mean 599.7 ps, `make check-clock-flat`; 408.9 to 674.6 ps in run 32), every port register within 62.5 ps of the mean in `signoff` after the patch (runs 34 and 42; up to 157.6 ps off in run 32), and every clock pin within its slew limit in run 42 (8 over in run 34) | runs 43 (lane), 32 (37c39be), 34 (7dfe00d), 42 |
+| SLVT share | at most 35% | lane 6.3% routed (`scripts/slvt_share.py` on the run-43 database), top 2.0% of cells after the patch and trim in the flow's report (run 45; 1.3% by `scripts/slvt_share.py` in run 42) | runs 43 (lane), 45 and 42 (top) |
+| Clock insertion and skew | 500 to 600 ps flat, skew 100 ps | lane alone: port registers within `signoff`'s skew limit (run 43); top routed: clk sinks 409.5 to 681.7 ps flat at SS (skew 272.2 ps, port registers' mean 599.7 ps, `make check-clock-flat`; 408.9 to 674.6 ps in run 32), every port register within 62.5 ps of the mean in `signoff` after the patch in runs 34 and 42, and up to 62.95 ps off in run 45 (1 at SS, 7 at FF; up to 157.6 ps off in run 32), and every clock pin within its slew limit in runs 42 and 45 (8 over in run 34) | runs 43 (lane), 32 (37c39be), 34 (7dfe00d), 42, 45 |
 | Global-route congestion (review DR10, DR32) | every strip and channel routable | no overflow in any strip or channel; central channel 494 of 500 tracks at its fullest cut near its west mouth (99%, over the 75% a strip may use), clock channel 348 of 419 vertical at the crossing (83%); run 32's detailed route ends with no violation after 8 passes, and so does run 34's patch, which routes every net again; with the lanes' pin slew limit the first global route detoured the header bus round the lanes until the clock channel was widened (runs 27, 29, 30) | runs 31 (9d9faf6), 32 (37c39be), 34 (7dfe00d) |
-| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.67 mW storm power (estimate, SRAM power from the specification, run 43); top routed passes: VDD 1.51%, VSS 0.94% at 116.85 mW (estimate, run 42; 1.49% and 0.93% at 116.9 mW in run 34); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD, runs 32 and 34) | runs 43 (lane), 42 and 34 (top) |
+| Static IR drop | 3% at 1.25 times storm power (1.9% top, 0.5% lane) | lane passes in `signoff` at 17.67 mW storm power (estimate, SRAM power from the specification, run 43); top routed passes: VDD 1.52%, VSS 0.94% at 116.75 mW (estimate, run 45; 1.51% and 0.94% at 116.85 mW in run 42); per lane instance at most 1.18% at 1.25 times storm power (`make ir-instances`, u_lane2 VDD, runs 32 and 34) | runs 43 (lane), 45 and 42 (top) |
 | Memory BIST, all 15 SRAMs | passes | passes in RTL simulation and on the final netlists (March C-, 2,688 cycles) | `make netlist-bist-top`, run 32 (37c39be) and run 34 (7dfe00d) netlists |
 | Scan shift through every chain | passes | all 48 chains shift on placed netlists once a leftover tie-off buffer was removed, which `flow/scan.tcl` now does; the final netlists shift through all 8 lane chains and all 40 top chains | `make netlist-scan-lane` on the run-43 netlist; `make netlist-scan-top`, run 32 (37c39be) and run 34 (7dfe00d) netlists |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lane passes; the top passes with 100% of lines, 99.864% of branches, 96.667% of mutants and 100% of control mutants; the top's draw leaves the lane modules to the lane's own run; one top mutant survives (see below) | `make ci` in a clean clone at e23d022 (37c39be RTL); the lane's figures again at 13f676f (0da9c8b RTL), where its mutant run lists no survivor |
