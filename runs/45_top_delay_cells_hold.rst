@@ -1,9 +1,9 @@
-=========================================================================
+===========================================================================
 Run 45: the top on run 43's lane, with delay cells for hold at global route
-=========================================================================
+===========================================================================
 
 Run 45 continues run 44's top (the lane of run 43, the RND = 0 formats) from
-its clock tree database, with the flow of 062c70a. Synthesis, floorplan,
+its clock tree database, with the flow of 3fab21a. Synthesis, floorplan,
 placement and the clock tree are run 44's.
 
 Why the global route did not end
@@ -74,16 +74,16 @@ Stage lines
    * - patch, on its estimates before its route
      - not run
      - -2.4 / +10.0; 14 clock repeaters, no port register delayed (185 more than 50 ps after the mean at SS), slew repair of 88, 9 and 7 cells, 351 hold cells; 469 cells new, resized or moved
-
-In the patch, ``channel_snap`` moved 97 of the first 102 new cells onto their
-paths (the clock repeaters and the first slew buffers) and 283 of the 351
-hold cells, with no cell carried more than 20 um by the legalizer.
    * - patch, routed (every signal net again)
      - not run
      - 0 violations after its eighth pass, 70 minutes on 12 threads, 27.4 GB at its peak
    * - trim, on the routed SPEF
      - not run
      - +12.5 / +0.1; 142 pins over the slew limit at SS, 41 drivers to SLVT, 113 left; 47 cells slower for hold; 46,089 cells, SLVT 2.0% of cells
+
+In the patch, ``channel_snap`` moved 97 of the first 102 new cells onto their
+paths (the clock repeaters and the first slew buffers) and 283 of the 351
+hold cells, with no cell carried more than 20 um by the legalizer.
 
 Sign-off
 --------

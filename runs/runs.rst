@@ -461,7 +461,7 @@ uncertainties, before any clock tree unless the stage says otherwise.
      - 5,971 (flow, before hold repair)
    * - 45
      - rohcd
-     - 062c70a flow (delay cells for hold at global route, patch cells placed on their paths), run 43's lane views; from run 44's clock tree
+     - 3fab21a flow (delay cells for hold at global route, patch cells placed on their paths), run 43's lane views; from run 44's clock tree
      - global route, routed, post-route swaps, patch with a full route, trim, GDS and a full signoff run (SIGNOFF FAIL: setup at SS, slew and port clock skew open)
      - -9.5 (signoff, 3 endpoints at SS)
      - -15.2 (signoff, SS)

@@ -64,7 +64,7 @@ clock channels and the strips round it.
 | Block packet rate, 64-byte packets | one every 2 cycles | 2.000 cycles in a repair storm on all lanes, for back-to-back 64-byte IR packets over the four lanes, for 64-byte IR packets on the two lanes of one egress row (2.497 before the O3 fix), for a row's RTP IR packets alternating with two-beat packets (2.497 before the O4 fix), for kept packets alternating with dropped ones, counting both (4.000 before the O5 fix, on one row and on two), and for RTP IR packets alternating with dropped ones on one row (2.500 before the DR63 fix) | top bench `workload`, `ir_row` (its `ir_mixed` and `drop_mixed` parts for O4, O5 and DR63), `signoff run --only lock,design,bench,coverage,mutants` at 33a7860 (bench, 100% lines, 99.864% branches, 29 of 30 mutants); `make ci` in a clean clone at 5f7ce73 for the rest |
 | First ingress beat to first egress beat | at most 24 cycles | 16 (first pass), 20 (second pass); 37 behind a TS_SCALED division (open) | top bench `workload`, `latency`; `make ci` at 7423fdd |
 | Lane cells (planned 24,000, ceiling 48,000) | nearest 24,000 by `NUM_DECODERS` | 30,164 synthesized with `NUM_DECODERS` = 2 (`signoff` size; 29,012 before the RND = 0 formats, 30,057 before the earlier format corrections); 40,576 routed after the post-route swaps | run 43 (0da9c8b RTL, 02f2482 flow) |
-| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route; 46,001 after the post-route patch (run 34: 11 clock repeaters, 34 clock delay buffers, 75 slew buffers, 715 hold buffers); 47,738 after the patch and trim of run 42; 46,089 after those of run 45 (flow report), 942 of them from the hold repair on the global route with delay cells | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be), 34 (7dfe00d), 42 (d12d19b), 45 (062c70a) |
+| Top's own cells (planned 14,000, ceiling 28,000) | | 20,929 synthesized with the header slots, 21,006 with the O3 fix, 21,026 with the O4 and O5 fixes (663e3c4), 21,006 with the DR63 fix as well (33a7860), 20,984 with the row mux gate on the ready registers (37c39be, `signoff` size); 45,166 routed with taps (run 32), 1,303 of them added by hold repair on the global route; 46,001 after the post-route patch (run 34: 11 clock repeaters, 34 clock delay buffers, 75 slew buffers, 715 hold buffers); 47,738 after the patch and trim of run 42; 46,089 after those of run 45 (flow report), 942 of them from the hold repair on the global route with delay cells | runs 05, 25 and 26 (1a2455c RTL), 28 (0ca0845 RTL), 30 (33a7860 RTL), 32 (37c39be), 34 (7dfe00d), 42 (d12d19b), 45 (3fab21a) |
 | Core clock | 800 MHz at SS with 5% OCV, 35 ps setup uncertainty | lane routed: met in every mode in `signoff` (+12.1 ps), +19.4 ps in the flow's own report; top routed on run 43's lane: -9.5 ps at SS in func and bist on 3 endpoints from `in_tkeep[4]`, met in shift and at TT and FF (`signoff`, run 45; +17.7 ps at SS in run 42, on run 40's lane); in the flat session of both levels (run 34) met in func, -99.7 ps in shift on `scan_en` into lane 3 (DR88) | runs 43 (lane), 45 and 42 (top), 34 (flat) |
 | Hold at FF | 8 ps uncertainty | lane routed: met in every mode in `signoff` (+5.6 ps); top routed: met in every mode and corner (+2.3 ps at FF, `signoff`, run 45; -4.0 ps at FF on 2 endpoints in run 42, -5.1 ps on 11 in run 34); flat (run 34) -26.0 ps at FF on the scan inputs and -19.7 ps at SS on `in_tkeep[23]` | runs 43 (lane), 45 (top), 34 (flat) |
 | Partition utilization | 54% | 55.0% after placement, 62.4% routed after the post-route swaps (the floorplan script fails it on the final database) | run 43 |
