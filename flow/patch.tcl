@@ -161,9 +161,12 @@ source $flow_dir/patch_timing.tcl
 report_stage patch_edited
 channel_snap::report_displacement $build_dir/reports/patch_channel_snap.txt
 
-# Take the fill out only round the new and resized cells, so that the routed wires elsewhere keep the fill that
-# they were routed beside. Filling every row again changed 531 of the route's fill cells, and the first trial's
-# detailed router then kept 171 M1 and 388 M2 spacing violations through two passes, of unknown place (run 33).
+# With patch_reroute "changed", take the fill out only round the new and resized cells, so that the routed wires
+# elsewhere keep the fill that they were routed beside. Filling every row again changed 531 of the route's fill
+# cells, and the first trial's detailed router then kept 171 M1 and 388 M2 spacing violations through two passes, of
+# unknown place (run 33). With "all", the fill is already out of every row (above), and this finds none. With
+# "changed", channel_snap's bins would count the fill that stays and find no free row site, so the edits above
+# would fail (read from channel_snap.tcl; that mode was not run with channel_snap).
 set fill_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
